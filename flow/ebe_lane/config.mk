@@ -29,10 +29,12 @@ export GDS_ALLOW_EMPTY = fakeram.*
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 # Floorplan
-# Core 171.072 x 85.32 um (2:1) at 66% for cells, taps and macros, derived
-# from the first synthesis with 30% growth for scan, taps, tree and repair
-export DIE_AREA = 0 0 173.232 87.48
-export CORE_AREA = 1.08 1.08 172.152 86.40
+# Core 166.158 x 83.16 um (2:1, 3,077 sites by 308 rows) at 66% for cells,
+# taps and macros. The first outline, derived from the first synthesis with
+# 30% growth, came out at 62% once placed, so the core was scaled to the
+# placed area.
+export DIE_AREA = 0 0 168.318 85.32
+export CORE_AREA = 1.08 1.08 167.238 84.24
 export POST_FLOORPLAN_TCL = $(LANE_FLOW)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(LANE_FLOW)/macros.tcl
 export MACRO_ROWS_HALO_X = 0.5
