@@ -131,3 +131,16 @@ endef
 define run_early_top
 	$(SIGNOFF_EXE) run signoff/ebe_top.toml -D lane_views=$(LANE_ABSTRACT) --early $(1) --out $(2)
 endef
+
+# Four-state reset check of both levels' RTL
+RESET_CHECK ?= tools/sim/reset_check.sh
+define run_reset_check
+	$(RESET_CHECK) $(1)
+endef
+
+# Equivalence of a level's netlist to its RTL
+EQUIV_EXE ?= $(PYTHON) tools/eqcheck/run.py
+EQUIV_THREADS ?= 4
+define run_equivalence
+	$(EQUIV_EXE) $(LEVEL) --netlist $(1) --threads $(EQUIV_THREADS)
+endef
