@@ -30,6 +30,7 @@ SYNTH_BLACKBOXES_ebe_top := ebe_lane
 SYNTH_PARAMETERS_ebe_top := LANES=$(LANES)
 SYNTH_BLACKBOXES = $(SYNTH_BLACKBOXES_$(LEVEL))
 FINAL_TIMING_ebe_lane = $(BUILD)/final/timing.txt $(BUILD)/final/route_check.txt
+FINAL_TIMING_ebe_top = $(FINAL_TIMING_ebe_lane)
 SYNTH_PARAMETERS = $(SYNTH_PARAMETERS_$(LEVEL))
 
 NETLIST := $(BUILD)/synth/$(LEVEL).v
@@ -43,13 +44,15 @@ FLOW_FILES := flow/$(LEVEL)/config.mk $(filter-out $(LATE_FILES),$(wildcard flow
               $(FLOW_SDC) $(FUNC_SDC)
 STAMPS := $(BUILD)/stamps
 
-.PHONY: help ci signoff synth floorplan place cts route final views early FORCE
+.PHONY: help ci signoff synth floorplan place cts route final views early reset-check equivalence scan-shift FORCE
 help:
 	@echo "make ci            the checks of every landing: benches, mutants, both flows, early sign-off"
 	@echo "make signoff       every level to GDS, then a whole sign-off run of each"
 	@echo "make lane-place    synthesis, floorplan and placement of ebe_lane"
 	@echo "make top-synth     synthesis of ebe_top, with the lanes as black boxes"
 	@echo "make STAGE LEVEL=ebe_lane|ebe_top   STAGE: synth floorplan place cts route final views early"
+	@echo "make equivalence LEVEL=...   the level's last netlist against its RTL"
+	@echo "make reset-check   four-state simulation of both levels' reset"
 	@echo "NUM_CORES=$(NUM_CORES) threads for one level at a time"
 
 # Checks that every landing must pass
@@ -63,6 +66,23 @@ signoff:
 	$(SIGNOFF_EXE) run signoff/ebe_lane.toml -j $(NUM_CORES)
 	$(MAKE) --no-print-directory top-final
 	$(SIGNOFF_EXE) run signoff/ebe_top.toml -j $(NUM_CORES)
+
+# Four-state simulation of the reset at both levels
+reset-check:
+	$(call run_reset_check,ebe_lane ebe_top)
+
+# Equivalence of the level's last netlist to its RTL
+EQUIV_NETLIST ?= $(BUILD)/final/$(LEVEL).v
+equivalence:
+	$(call run_equivalence,$(EQUIV_NETLIST))
+
+# Scan shift through every chain of the level's routed netlist; the top's
+# run takes the lane's netlist too
+SCAN_NETLISTS_ebe_lane = build/ebe_lane/final/ebe_lane.v
+SCAN_NETLISTS_ebe_top = build/ebe_top/final/ebe_top.v build/ebe_lane/final/ebe_lane.v
+scan-shift:
+	$(PYTHON) scripts/scan_shift.py $(LEVEL) $(SCAN_NETLISTS_$(LEVEL)) --build build/scan_shift/$(LEVEL) \
+	  --report $(BUILD)/final/scan_shift.txt --threads $(NUM_CORES)
 
 # Shorthands for each level
 lane-%: FORCE
@@ -162,7 +182,7 @@ $(STAMPS)/views.sha: FORCE $(BUILD)/final/$(LEVEL).def $(FUNC_SDC) $(SHIFT_SDC) 
 $(ABSTRACT)/$(LEVEL).lef: $(STAMPS)/views.sha
 	@mkdir -p $(@D) $(BUILD)/views
 	$(call timed,$(call run_views,$(ORFS_RESULTS)/6_final.odb,$(BUILD)/final/$(LEVEL).spef,$(@D),$(BUILD)/views),views)
-	cp $(BUILD)/final/$(LEVEL).v $(BUILD)/final/$(LEVEL).spef $(FUNC_SDC) $(SHIFT_SDC) $(@D)/
+	cp $(BUILD)/final/$(LEVEL).v $(BUILD)/final/$(LEVEL).spef $(BUILD)/final/$(LEVEL).gds $(FUNC_SDC) $(SHIFT_SDC) $(@D)/
 
 # Checks at every placement and on the final layout
 # Each reruns when the content of its inputs changes, as the stages do.
@@ -211,9 +231,12 @@ export LANES
 export LANE_ABSTRACT ?= $(CURDIR)/build/ebe_lane/abstract
 LANE_LEF := $(LANE_ABSTRACT)/ebe_lane.lef
 LANE_SLOW_LIB := $(LANE_ABSTRACT)/ebe_lane_ss.lib
-FLOW_FILES += $(LANE_LEF) $(LANE_SLOW_LIB)
+LANE_FAST_LIB := $(LANE_ABSTRACT)/ebe_lane_ff.lib
+LANE_GDS := $(LANE_ABSTRACT)/ebe_lane.gds
+FLOW_FILES += $(LANE_LEF) $(LANE_SLOW_LIB) $(LANE_FAST_LIB)
 CHECK_LEFS += $(LANE_LEF)
 TIMING_LIBS += $(LANE_SLOW_LIB)
+TIMING_LIBS_FF += $(LANE_FAST_LIB)
 
 .PHONY: bumps early-placed
 

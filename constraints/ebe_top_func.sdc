@@ -65,18 +65,32 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 
 # Scan ports, idle in this mode
-set_input_delay {*}$core -max 300 [get_ports scan_in[*]]
-set_input_delay {*}$core -min 0 [get_ports scan_in[*]]
-set_output_delay {*}$core -max 265 [get_ports scan_out[*]]
-set_output_delay {*}$core -min 0 [get_ports scan_out[*]]
+# The last port of each direction carries the hclk chain and is timed to
+# hclk, the others to clk.
+set hclk_scan [expr {[llength [get_ports scan_in[*]]] - 1}]
+set clk_scan_in {}
+set clk_scan_out {}
+foreach port [get_ports {scan_in[*] scan_out[*]}] {
+  switch -- [get_full_name $port] \
+    "scan_in\[$hclk_scan\]" { set hclk_scan_in $port } \
+    "scan_out\[$hclk_scan\]" { set hclk_scan_out $port } \
+    default { lappend [expr {[get_property $port direction] eq "input" ? "clk_scan_in" : "clk_scan_out"}] $port }
+}
+set_input_delay {*}$core -max 300 $clk_scan_in
+set_input_delay {*}$core -min 0 $clk_scan_in
+set_output_delay {*}$core -max 265 $clk_scan_out
+set_output_delay {*}$core -min 0 $clk_scan_out
+set_input_delay {*}$fabric -max 300 $hclk_scan_in
+set_input_delay {*}$fabric -min 0 $hclk_scan_in
+set_output_delay {*}$fabric -max 265 $hclk_scan_out
+set_output_delay {*}$fabric -min 0 $hclk_scan_out
 
-# Time no setup from scan_in to the core clock's registers, but keep its
-# hold. With scan_en at 0 it reaches only the unselected inputs of scan
-# flops, here and in the lanes. The hclk chain's input stays bounded as a
-# crossing.
-set_false_path -setup -from [get_ports scan_in[*]] -to [get_clocks clk]
+# Time no setup from scan_in to the registers, but keep its hold. With
+# scan_en at 0 it reaches only the unselected inputs of scan flops, here and
+# in the lanes.
+set_false_path -setup -from [get_ports scan_in[*]]
 
-# Time no setup to scan_out from the core clock's registers either, since
-# nothing outside reads it in this mode. The shift mode times both ports
-# against their own budgets.
-set_false_path -setup -from [get_clocks clk] -to [get_ports scan_out[*]]
+# Time no setup to scan_out from the registers either, since nothing outside
+# reads it in this mode. The shift mode times both ports against their own
+# budgets.
+set_false_path -setup -to [get_ports scan_out[*]]

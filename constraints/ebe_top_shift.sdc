@@ -30,8 +30,19 @@ set fabric [at_mean_arrival hclk]
 # the AHB-Lite ports are timed to hclk, all else to clk.
 set fabric_inputs [get_ports {hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hburst[*] hprot[*] hmastlock hready hwdata[*]}]
 set fabric_outputs [get_ports {hrdata[*] hreadyout hresp irq}]
-set core_inputs [get_ports {rst_n rec_valid rec_data[*] line_start[*] span_ready[*] scan_in[*]}]
-set core_outputs [get_ports {rec_ready span_valid[*] span_data[*] scan_out[*]}]
+set core_inputs [get_ports {rst_n rec_valid rec_data[*] line_start[*] span_ready[*]}]
+set core_outputs [get_ports {rec_ready span_valid[*] span_data[*]}]
+
+# The last scan port of each direction carries the hclk chain.
+set hclk_scan [expr {[llength [get_ports scan_in[*]]] - 1}]
+foreach port [get_ports {scan_in[*] scan_out[*]}] {
+  set input [expr {[get_property $port direction] eq "input"}]
+  if {[get_full_name $port] in [list "scan_in\[$hclk_scan\]" "scan_out\[$hclk_scan\]"]} {
+    lappend [expr {$input ? "fabric_inputs" : "fabric_outputs"}] $port
+  } else {
+    lappend [expr {$input ? "core_inputs" : "core_outputs"}] $port
+  }
+}
 set_input_delay {*}$core -max 3000 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
 set_output_delay {*}$core -max 3000 $core_outputs
@@ -40,6 +51,11 @@ set_input_delay {*}$fabric -max 3000 $fabric_inputs
 set_input_delay {*}$fabric -min 0 $fabric_inputs
 set_output_delay {*}$fabric -max 3000 $fabric_outputs
 set_output_delay {*}$fabric -min 0 $fabric_outputs
+
+# Core reset, as in the functional mode
+# rst_n is asynchronous and enters only a two-flop synchronizer, so its hold
+# is left unchecked.
+set_false_path -hold -from [get_ports rst_n]
 
 # Crossings between clk and hclk, bounded as in the functional mode
 set_max_delay -ignore_clock_latency 666.67 -from [get_clocks clk] -to [get_clocks hclk]

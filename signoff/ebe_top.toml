@@ -42,9 +42,10 @@ name = "fakeram_256x64"
 name = "fakeram7_256x32"
 
 # The lane partition, hardened once and placed LANES times. Its abstract
-# (LEF and a Liberty view for each corner) comes from the lane's flow, so
-# that the placed top can be read and its lane paths timed.
+# (LEF, layout and a Liberty view for each corner) comes from the lane's
+# flow, so that the top can be read and its lane paths timed.
 [[macro]]
 name = "ebe_lane"
 lef = "$lane_views/ebe_lane.lef"
+gds = "$lane_views/ebe_lane.gds"
 lib = { slow = "$lane_views/ebe_lane_ss.lib", typical = "$lane_views/ebe_lane_tt.lib", fast = "$lane_views/ebe_lane_ff.lib" }

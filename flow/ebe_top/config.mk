@@ -12,18 +12,23 @@ export SYNTH_NETLIST_FILES = $(LEVEL_BUILD)/synth/ebe_top.v
 export SDC_FILE = $(PROJECT_DIR)/constraints/ebe_top_flow.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 666.67
 
-# Lane abstract
-# Placement is timed at SS alone, so only the lane's slow view is read.
+# Lane abstract, timing views and layout
 LANE_ABSTRACT ?= $(PROJECT_DIR)/build/ebe_lane/abstract
 LANE_LEF = $(LANE_ABSTRACT)/ebe_lane.lef
 LANE_SLOW_LIB = $(LANE_ABSTRACT)/ebe_lane_ss.lib
+LANE_FAST_LIB = $(LANE_ABSTRACT)/ebe_lane_ff.lib
+export ADDITIONAL_GDS = $(LANE_ABSTRACT)/ebe_lane.gds
+export GDS_ALLOW_EMPTY = fakeram.*
 
 # Libraries
 # LVT first. SLVT joins only where repair needs it.
 export ASAP7_USE_VT ?= LVT
 export CORNER = WC
+export CORNERS = slow fast
 export ADDITIONAL_LEFS = $(LANE_LEF)
 export ADDITIONAL_LIBS = $(LANE_SLOW_LIB)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LANE_SLOW_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LANE_FAST_LIB)
 
 # Keep DFFHQx4 out of repair too: it has no scan twin. The platform sets the
 # list after this file, so it is overridden here.
@@ -64,3 +69,10 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/regions.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/free_regions.tcl
 export SKIP_REPORT_METRICS = 0
+
+# Clock trees, routing and the final database
+# Each later stage has its settings and hooks in files named after it, so
+# that a change there reruns that stage and the ones after it alone.
+include $(TOP_FLOW)/cts.mk
+include $(TOP_FLOW)/route.mk
+include $(TOP_FLOW)/final.mk

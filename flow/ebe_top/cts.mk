@@ -1,0 +1,21 @@
+# Top clock trees
+
+# Build the clk trunk and the column taps before the tree builder, which
+# then builds only the column subtrees and the hclk tree that the hook
+# lists in CTS_ARGS.
+export PRE_CTS_TCL = $(TOP_FLOW)/cts_build.tcl
+
+# Repair after the tree, against the constraints read again
+# The flow's own repair runs before the hook and would time the ports
+# against ideal clocks, so it is skipped.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW)/cts_repair.tcl
+export TOP_FLOW_SDC = $(SDC_FILE)
+
+# Hold margin, for this repair and global routing's
+# Flat timing reads hold inside a lane a few ps worse than the lane alone,
+# and the top's estimated wires are replaced by extracted ones.
+export HOLD_SLACK_MARGIN = 10
+
+# The lane's slow timing view, for its registers' insertion delay
+export TOP_LANE_SLOW_LIB = $(LANE_SLOW_LIB)

@@ -1,0 +1,219 @@
+# Top clock trees, after the build
+
+# The flow sources this hook inside a procedure, and the procedures below
+# share these variables.
+global block row_height lane_insertion
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set site_width [expr {round(0.054 * $dbu)}]
+set row_height [expr {round(0.27 * $dbu)}]
+
+# Arrival of a pin's rising clk edge, midway between early and late (ps)
+proc rise_arrival {pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    utl::error FLW 7140 "No rising clk arrival at [get_full_name $pin]."
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+# Time the tree as built
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+source /opt/signoff/sdc.tcl
+
+# Lane registers' insertion delay behind the lane's clk pin at SS
+# The lane's timing view gives its slowest register's path as
+# max_clock_tree_path. The lane's tree holds its registers within 30 ps, so
+# their mean is taken as 15 ps less.
+set view [read [open $::env(TOP_LANE_SLOW_LIB)]]
+if {![regexp {timing_type\s*:\s*max_clock_tree_path;\s*cell_rise\([^)]*\)\s*\{\s*values\("([0-9.]+)} $view -> slowest]} {
+  utl::error FLW 7141 "No max_clock_tree_path in $::env(TOP_LANE_SLOW_LIB)."
+}
+set lane_insertion [expr {$slowest - 15.0}]
+set ::lane_insertion $lane_insertion
+utl::info FLW 7142 [format "Lane registers clock %.1f ps after the lane's clk pin at SS." $lane_insertion]
+
+# Registers under a clock net, through buffers, inverters and clock gates
+proc tree_registers {net} {
+  set found {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV|ICG)} $master]} {
+        set output [$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
+        if {[$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      } elseif {[regexp {^(SDF|DFF)} $master]} {
+        lappend found [$inst getName]
+      }
+    }
+  }
+  return $found
+}
+
+# Mean arrival of a sample of registers (ps)
+proc sample_mean {names corner} {
+  set total 0.0
+  foreach name $names {
+    set total [expr {$total + [rise_arrival [get_pins $name/CLK] $corner]}]
+  }
+  return [expr {$total / [llength $names]}]
+}
+
+# Every n-th name, for at most 200
+proc sample {names} {
+  set step [expr {max(1, [llength $names] / 200)}]
+  set found {}
+  for {set index 0} {$index < [llength $names]} {incr index $step} {
+    lappend found [lindex $names $index]
+  }
+  return $found
+}
+
+# Put a buffer in front of an instance's input A, beside it
+proc insert_before {name buffer_name} {
+  upvar #0 block block row_height row_height
+  set inst [$block findInst $name]
+  lassign [$inst getLocation] x y
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L] $buffer_name]
+  $buffer setLocation $x [expr {$y + $row_height}]
+  $buffer setPlacementStatus PLACED
+  set input [[$inst findITerm A] getNet]
+  set net [odb::dbNet_create $block ${buffer_name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm A] disconnect
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  [$inst findITerm A] connect $net
+  return $buffer
+}
+
+# Add buffers in front of an instance while a gap stays over 8 ps, then size
+# the last one to leave the smallest gap
+proc close_gap {gap_script name prefix} {
+  set count 0
+  set gap [uplevel #0 $gap_script]
+  while {$gap > 8.0 && $count < 40} {
+    incr count
+    set buffer [insert_before $name ${prefix}_$count]
+    set name ${prefix}_$count
+    estimate_parasitics -placement
+    set gap [uplevel #0 $gap_script]
+  }
+  if {$count} {
+    set best {}
+    foreach size {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f} {
+      $buffer swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_L]
+      estimate_parasitics -placement
+      set miss [expr {abs([uplevel #0 $gap_script])}]
+      if {![llength $best] || $miss < [lindex $best 0]} {
+        set best [list $miss $size]
+      }
+    }
+    $buffer swapMaster [[ord::get_db] findMaster [lindex $best 1]_ASAP7_75t_L]
+    estimate_parasitics -placement
+  }
+  return [list $count [uplevel #0 $gap_script]]
+}
+
+# Arrival of the lanes' clk pins of a column (ps)
+proc lane_pin_arrival {column corner} {
+  set lane_pin [lindex $::column_lane_pins $column 0]
+  return [rise_arrival [get_pins [[$lane_pin getInst] getName]/clk] $corner]
+}
+
+# Sample each column's gated and ungated registers
+set columns [llength $::column_lane_pins]
+set ::gated {}
+set ::ungated {}
+set ::all {}
+for {set column 0} {$column < $columns} {incr column} {
+  set flops [tree_registers [$block findNet clk_flops_${column}_net]]
+  set every [tree_registers [$block findNet clk_column_${column}_net]]
+  set gated [lmap name $every { expr {$name in $flops ? [continue] : $name} }]
+  lappend ::gated [sample $gated]
+  lappend ::ungated [sample $flops]
+  lappend ::all [sample $every]
+  utl::info FLW 7143 "Column $column has [llength $gated] gated and [llength $flops] ungated registers."
+}
+
+# Delay each column's ungated registers to clock with its gated ones
+for {set column 0} {$column < $columns} {incr column} {
+  lassign [close_gap [list expr "\[sample_mean \[lindex \$::gated $column\] slow\] - \[sample_mean \[lindex \$::ungated $column\] slow\]"] \
+    clk_flops_driver_$column clk_flops_delay_$column] count gap
+  utl::info FLW 7144 [format "Column %d: %d buffers delay the ungated registers, %.1f ps behind the gated ones." $column $count $gap]
+}
+
+# Match each column's registers to the lanes' registers across from them
+# The column's registers should clock with the lanes' registers, so that
+# each path across a lane's pins runs between registers clocked together.
+# A column that is early gets buffers in front of its driver, and one that
+# is late gets them in front of its lanes' clk pins.
+for {set column 0} {$column < $columns} {incr column} {
+  set target "\[lane_pin_arrival $column slow\] + \$::lane_insertion"
+  set mean "\[sample_mean \[lindex \$::all $column\] slow\]"
+  lassign [close_gap [list expr "$target - $mean"] clk_column_driver_$column clk_column_delay_$column] count gap
+  if {!$count && $gap < -8.0} {
+    set tap_net [$block findNet clk_tap_${column}_net]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L] clk_lane_delay_$column]
+    lassign [[$block findInst clk_tap_$column] getLocation] x y
+    $buffer setLocation $x [expr {$y - $row_height}]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clk_lane_delay_${column}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $tap_net
+    [$buffer findITerm Y] connect $net
+    foreach pin [lindex $::column_lane_pins $column] {
+      $pin disconnect
+      $pin connect $net
+    }
+    estimate_parasitics -placement
+    lassign [close_gap [list expr "$mean - ($target)"] clk_lane_delay_$column clk_lane_delay_${column}] count gap
+    incr count
+    set gap [expr {-$gap}]
+  }
+  utl::info FLW 7145 [format "Column %d: %d delay buffers, registers %.1f ps before the lanes' registers." $column $count $gap]
+}
+set_dont_touch [get_cells {clk_column_driver_* clk_flops_driver_* clk_*_delay_*}]
+
+# Report each column's tap, registers and lanes at both corners
+foreach corner {slow fast} {
+  for {set column 0} {$column < $columns} {incr column} {
+    set lane_pin [lindex $::column_lane_pins $column 0]
+    set pin [rise_arrival [get_pins [[$lane_pin getInst] getName]/clk] $corner]
+    utl::info FLW 7146 [format "%s column %d: lane clk pins %.1f ps, column registers %.1f ps, lanes' registers about %.1f ps." \
+      $corner $column $pin [sample_mean [lindex $::all $column] $corner] \
+      [expr {$pin + ($corner eq "slow" ? $lane_insertion : 0)}]]
+  }
+}
+
+# Read the constraints again, now against the built trees
+# Port delays then count from the registers' mean arrival.
+source $::env(TOP_FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Repair setup and hold at both corners
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Report the slack after repair
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+foreach corner {slow fast} {
+  report_checks -path_delay min -scene $corner -format end -group_path_count 1
+  report_checks -path_delay max -scene $corner -group_path_count 1
+}

@@ -1,0 +1,12 @@
+# Top global route
+
+# Give the horizontal layers more of their tracks
+# The spine is 25 um high and carries the record stream, the lane FIFOs and
+# their lanes' pins east and west on M2, M4 and M6, the only horizontal
+# signal layers. With a quarter of each held back, global routing
+# overflowed by 207 tracks at the columns' pin rows, while detailed routing
+# of that layout left no violation. At a tenth, M4 still overflowed by 2
+# tracks at one edge, so it keeps back a twentieth.
+set_global_routing_layer_adjustment M2 0.10
+set_global_routing_layer_adjustment M4 0.05
+set_global_routing_layer_adjustment M6 0.10
