@@ -33,8 +33,12 @@ function_pid=$!
 # lane flow at full size through routing, its views, then the top on those views
 step lane_route make lane-final lane-views NUM_CORES=8
 step lane_early make lane-early
+step lane_scan make lane-scan-shift NUM_CORES=4
+step lane_equivalence make lane-equivalence
+step reset_check make reset-check
 step top_place make top-place NUM_CORES=8
 step top_early make top-early-placed
+step top_route make top-final NUM_CORES=8
 
 wait "$function_pid"
 
@@ -42,7 +46,7 @@ wait "$function_pid"
 passed=0
 failed=0
 echo
-for name in function_lane function_top lane_route lane_early top_place top_early; do
+for name in function_lane function_top lane_route lane_early lane_scan lane_equivalence reset_check top_place top_early top_route; do
   status="build/ci/$name.status"
   if [ ! -f "$status" ]; then
     echo "FAIL $name: no verdict"
