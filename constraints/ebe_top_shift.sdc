@@ -53,8 +53,9 @@ set_output_delay {*}$fabric -max 3000 $fabric_outputs
 set_output_delay {*}$fabric -min 0 $fabric_outputs
 
 # Core reset, as in the functional mode
-# rst_n is asynchronous and enters only a two-flop synchronizer, so its hold
-# is left unchecked.
+# rst_n is asynchronous and enters only a two-flop synchronizer. Bound its
+# wire to one core period and leave its hold unchecked.
+set_max_delay -ignore_clock_latency 666.67 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # Crossings between clk and hclk, bounded as in the functional mode

@@ -15,3 +15,20 @@ ebe_lane,setup_slack_ns,0.025672
 ebe_lane,synth_cells,30021
 ebe_lane,timed_endpoints,31978
 ebe_lane,wire_length_um,193298
+ebe_top,bench_alternating_ceiling_per_kcycle,507
+ebe_top,bench_alternating_crossings_per_kcycle,375
+ebe_top,bench_crossings_per_kcycle,908
+ebe_top,bench_cycles,34530
+ebe_top,cell_area_um2,7420.02
+ebe_top,core_area_um2,142804
+ebe_top,die_area_um2,144768
+ebe_top,excepted_endpoints,437
+ebe_top,exceptions,15
+ebe_top,hold_slack_ns,-0.005477
+ebe_top,max_delays_ns,0.66667
+ebe_top,period_ns,0.66667
+ebe_top,power_mw,525.689
+ebe_top,setup_slack_ns,0.013292
+ebe_top,synth_cells,22634
+ebe_top,timed_endpoints,45818
+ebe_top,wire_length_um,338268

@@ -8,40 +8,35 @@ The routed lane: the seven SRAMs along the north edge in pipeline order, the spa
 
 ## Status
 
-The design is not signed off. RTL, benches, constraints and the flow exist for both levels at full size. The lane is routed, and its one whole sign-off run passed 26 checks and failed three, of which two have been fixed since and checked alone. The top is placed but has no clock tree or routing yet, and no whole sign-off run of it has been made. The figures below come from the runs and commits named in each row.
+The design is not signed off, and RTL freeze has not been declared. Both levels now reach GDS. The lane's whole sign-off run at its 66% outline ends SIGNOFF PASS, and the top's first whole run fails five checks, all listed in signoff/pending. The figures below come from the runs and commits named in each row (records in runs/).
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Clock `clk` | 666.67 ps (1.5 GHz), setup at SS | lane routed: +28.3 ps; top placed, ideal clocks: -21.4 ps (8 `span_ready` inputs) | `lane_signoff_first`, `top_place_timing` | e5c2678, 8071c66 |
-| Hold at SS and FF | no negative slack | lane routed: +7.6 ps at FF (sign-off); top: not run | `lane_signoff_first` | 548800c |
-| Span merger loop reserve | at least 60 ps at SS, placed and routed | +86.1 ps routed, +102.8 ps placed | `lane_route` | 548800c |
-| Sustained rate | at least 900 crossings per 1000 cycles per lane | lane bench 924, top bench 908 (slowest lane) | `lane_signoff_first`, CI | 40e3166 |
-| Lane utilization | 66% | 62.3% (routed) | `lane_signoff_first` | 548800c |
-| Lane outline | about 2:1 | 173.232 x 87.48 um, 1.98:1 | `first_synthesis` | 548800c |
-| Top outline, channels | about 7:2, channels at most 10 um | 726.084 x 209.25 um, 3.47:1, channels 8 um | `top_first_placement` | c16f348 |
-| SLVT share | at most 32% of cells | 0% at both levels | `lane_route`, `top_place_timing` | 8071c66 |
-| Static IR drop | lane 0.5%, top 2.5% of each rail | lane 0.289%; top not run | `lane_signoff_first` | e5c2678 |
-| Routing layers | lane M1 to M6, top M1 to M7 | lane: nothing above M6; top not routed | `lane_route` | 548800c |
-| Size | about 305,000 placed cells, 56 SRAMs | 295,065 placed (8 x 33,649 lane + 25,873 top), 56 SRAMs | `lane_signoff_first`, `top_place_timing` | 548800c, 8071c66 |
-| Lane DRC, LVS, equivalence | clean | 0 judged markers, LVS and equivalence pass | `lane_signoff_first` | 548800c |
-| Coverage | 90% of lines and branches | lane 100% and 99.8%; top not run | `lane_signoff_first` | 548800c |
-| Mutants | 85% of 30, 70% of 20 in control | lane 29 of 30 and 19 of 20; top 29 of 30 and 20 of 20 | mutant runs of the sign-off command | 8cb01a9 |
-
+| Clock `clk` | 666.67 ps (1.5 GHz), setup at SS | lane +25.7 ps; top +13.3 ps (sign-off) | `lane_signoff_66`, `top_signoff_first` | 29e4eb5, c1d96a9 |
+| Hold at SS and FF | no negative slack | lane +7.7 ps; top -5.5 ps at FF on 4 `span_ready` inputs into lanes | `lane_signoff_66`, `top_signoff_first` | 29e4eb5, c1d96a9 |
+| Sustained rate | at least 900 crossings per 1000 cycles per lane | lane bench 924, top bench 908 (slowest lane) | `lane_signoff_66`, `top_signoff_first` | 29e4eb5, c1d96a9 |
+| Lane utilization | 66% | 65.8% of the core in the final layout, 64.1% placed | `lane_signoff_66` | 29e4eb5 |
+| Lane outline | about 2:1 | 168.318 x 85.32 um (14,361 um2), 1.97:1 | `lane_signoff_66` | 29e4eb5 |
+| Top outline, channels | about 7:2, channels at most 10 um | 705.6 x 205.2 um (144,770 um2), 3.44:1, channels 8 um | `top_signoff_first` | c1d96a9 |
+| SLVT share | at most 32% of cells | 0% at both levels | `lane_signoff_66`, `top_first_route` | c1d96a9 |
+| Static IR drop | lane 0.5%, top 2.5% of each rail | lane passes (within 0.5%); top 6.1% VDD, 5.3% VSS | `lane_signoff_66`, `top_signoff_first` | 29e4eb5, c1d96a9 |
+| Size | about 305,000 placed cells, 56 SRAMs | 317,293 cells in the final layouts (8 x 33,939 lane + 45,781 top, hold buffers included), 56 SRAMs | `top_first_route` | c1d96a9 |
+| DRC, LVS, equivalence | clean | pass at both levels | `lane_signoff_66`, `top_signoff_first` | 29e4eb5, c1d96a9 |
+| Coverage | 90% of lines and branches | the coverage check passes at both levels | `lane_signoff_66`, `top_signoff_first` | 29e4eb5, c1d96a9 |
+| Mutants | 85% of 30, 70% of 20 in control | pass at both levels | `lane_signoff_66`, `top_signoff_first` | 29e4eb5, c1d96a9 |
 
 What is closed:
 
-- The lane goes from RTL to a routed database, GDS and hand-off views (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) with `make lane-views`, in about 7 minutes.
-- Both benches pass every run in the sign-off command's bench check (Verilator), and the mutant check passes at both levels. The project's second simulator last ran both benches at commit a80234e, with the same verdicts.
-- Early sign-off (constraints and taps) gives PARTIAL with nothing failing at both levels.
+- Both levels go from RTL to GDS with make. The lane's whole sign-off run passes every check (28). The top has its own clock trunk with one tap a column, matched to the lanes' registers within 5 ps at SS.
+- Scan shift simulation (scripts/scan_shift.py): the lane's four chains pass on the routed netlist, the top's 37 chains on its clock-tree netlist with the lane's.
+- The four-state reset check and the equivalence of the lane's routed netlist pass, and run in CI with the lane's scan shift and the top's flow through routing.
 
 What is open:
 
-- The top has no clock tree, routing or GDS. Its placed timing misses by 21.4 ps on the `span_ready` inputs, which are timed against lane clock pins that see no built tree.
-- No whole sign-off run of the top exists. The lane's first whole run failed on unread inputs (now listed), the static drop (fixed, 0.289%) and the missing record file; it has not been run whole again.
-- The lane fills 62.3% of its core against the specification's 66%, because synthesis and repair grew the cells less than the 30% the outline allowed. The outline is to be shrunk before it is frozen.
-- Three mutants survive: two change only how fast the lane recovers after a stall, which no stated bound covers, and one is a reset value that is always overwritten before use. The tracker's upper saturation is not reached by any run, since it needs 32,768 lines ahead of the strobes.
-- The re-sort's repeat pass still costs about one line length plus 20 to 60 cycles, and the `alternating` runs (review finding R2) are bounded by the new-edge bin, so they cannot show the ring's hand-off on their own.
-- Scan chains are stitched but no shift simulation has been run, the four-state simulation of the reset is not yet a project script, and no flat timing across the hierarchy has been run.
+- The top's whole run fails on 9 unread AHB-Lite inputs not yet listed, 123 crossings without entries, hold at FF (-5.5 ps, 4 endpoints), the `rst_n` hold cut in shift mode without a bound, and a static drop of 6.1% (the bump sources and the lanes' own grids are the first suspects). The hold repair after the top's tree needs 7,173 buffers, mostly on scan hops across clock branches.
+- Flat timing across the hierarchy, and the scripts for skew across the hierarchy and for the IR split, have not been run. The top's scan shift has not been run on its routed netlist (it compiles for 16 minutes, so it is not in CI).
+- RTL freeze is not declared, and the outline has not joined the limits.
+- Three mutants survive at the lane (performance-only and an always-overwritten reset value), and the re-sort's `alternating` runs are bounded by the new-edge bin.
 
 ## Using the repository
 
@@ -49,9 +44,10 @@ You need the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, Y
 
 | Command | Result |
 |---|---|
-| `make ci` | The test command: benches and mutants of both levels, the lane's flow through routing and views, the top's placement and early sign-off of both levels. It ends with a line `N passed, N failed`. |
+| `make ci` | The test command: benches and mutants of both levels, the lane's flow through routing and views, its scan shift and equivalence, the reset check, the top's flow through routing and early sign-off of both levels. It ends with a line `N passed, N failed`. |
 | `make lane-place`, `lane-cts`, `lane-route`, `lane-final`, `lane-views` | The lane's flow, one stage at a time, each saved in build/ebe_lane |
-| `make top-place`, `top-early-placed` | The top's flow on the lane's views |
+| `make top-place`, `top-cts`, `top-final`, `top-early-placed` | The top's flow on the lane's views |
+| `make reset-check`, `make lane-equivalence`, `make lane-scan-shift` | The four-state reset check, the equivalence of a level's last netlist and its scan shift simulation |
 | `signoff run signoff/ebe_lane.toml` | A whole sign-off run of a level (run the lane first) |
 
 Make `build/` a link to a folder outside the checkout if you want results to outlive it. A stage runs again only when the content of its inputs changes.
