@@ -54,8 +54,8 @@ set_output_delay {*}$fabric -min 0 $fabric_outputs
 
 # Core reset, as in the functional mode
 # rst_n is asynchronous and enters only a two-flop synchronizer. Bound its
-# wire to one core period and leave its hold unchecked.
-set_max_delay -ignore_clock_latency 666.67 -from [get_ports rst_n]
+# input delay and wire to one shift period and leave its hold unchecked.
+set_max_delay -ignore_clock_latency 10000 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # Crossings between clk and hclk, bounded as in the functional mode
