@@ -29,6 +29,26 @@ def router_violations(route_json):
     return int(metrics[key])
 
 
+def eco_violations(fill_log):
+    """Router violations left by a routing ECO ahead of the fill, or None where it changed nothing."""
+    try:
+        with open(fill_log) as handle:
+            lines = handle.readlines()
+    except FileNotFoundError:
+        return None
+    eco = [line for line in lines if line.startswith("route_eco:")]
+    if not eco:
+        return None
+    if not any("after routing" in line for line in eco):
+        if " 0 endpoints below" in eco[0]:
+            return None
+        raise ValueError("%s holds an ECO that did not finish routing" % fill_log)
+    counts = [int(line.split("=")[-1].strip().rstrip(".")) for line in lines if "Number of violations =" in line]
+    if not counts:
+        raise ValueError("%s holds an ECO without the router's violation count" % fill_log)
+    return counts[-1]
+
+
 def global_overflow(grt_log):
     total = None
     in_report = False
@@ -109,6 +129,13 @@ def main():
     if count:
         misses.append(("%s_router_violations" % args.level, "%d router violations" % count))
 
+    # Router violations after a routing ECO
+    count = eco_violations(args.logs + "/5_3_fillcell.log")
+    if count is not None:
+        print("check_route: %s router violations after the ECO %d" % (args.level, count))
+        if count:
+            misses.append(("%s_eco_router_violations" % args.level, "%d router violations" % count))
+
     # Global routing overflow
     overflow = global_overflow(args.logs + "/5_1_grt.log")
     print("check_route: %s global routing overflow %d" % (args.level, overflow))
@@ -128,6 +155,11 @@ def main():
             misses.append(("%s_routed_%s_%s_%s" % (args.level, mode, corner, check), "%+.1f ps" % value))
 
     failed = 0
+    stale = sorted(key for key in pending if ":" not in key and key.startswith(args.level + "_")
+                   and key not in {miss[0] for miss in misses})
+    for key in stale:
+        print("check_route: FAIL, nothing fails under the pending row %s: remove the row" % key)
+        failed += 1
     for key, text in misses:
         if key in pending:
             print("check_route: open, listed in pending: %s (%s)" % (key, text))
