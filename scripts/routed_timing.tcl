@@ -15,7 +15,16 @@ read_def $::env(DEF_IN)
 
 # Extract the routed wires, once for every mode and corner of this layout
 set spef [file join [file dirname $::env(REPORT)] routed.spef]
-if {![file exists $spef] || [file mtime $spef] < [file mtime $::env(DEF_IN)]} {
+if {![file exists $spef] || [file mtime $spef] < [file mtime $::env(DEF_IN)]
+    || [file mtime $spef] < [file mtime [info script]]} {
+  # Give the cut layers their resistance
+  # The technology LEF has none, so without it every via is ideal; the
+  # platform's RC settings give each cut's resistance in kohm.
+  set settings [open $::env(FLOW_HOME)/platforms/asap7/setRC.tcl]
+  foreach {line cut kohm} [regexp -all -inline -line {^set_layer_rc -via (\S+) -resistance (\S+)} [read $settings]] {
+    [[ord::get_db_tech] findLayer $cut] setResistance [expr {$kohm * 1000.0}]
+  }
+  close $settings
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
   write_spef $spef
 }
