@@ -31,6 +31,40 @@ set_propagated_clock [all_clocks]
 write_timing_model -library_name ${design}_$corner -cell_name $design \
   [file join $::env(VIEWS) ${design}_$corner.lib]
 if {$corner eq "ss"} {
-  write_abstract_lef -bloat_occupied_layers [file join $::env(VIEWS) $design.lef]
+  set lef [file join $::env(VIEWS) $design.lef]
+  write_abstract_lef -bloat_occupied_layers $lef
+
+  # Cut each supply pin strap into pieces of about one top strap pitch
+  # The drop analysis above feeds a block's current in at the centre of
+  # each pin shape. With whole straps all of the lane's current entered at
+  # its middle column, and the top read 6% of drop there. The pieces
+  # together cover the same metal.
+  set pieces 16
+  set source [open $lef]
+  set lines [split [read $source] \n]
+  close $source
+  set kept {}
+  set supply 0
+  foreach line $lines {
+    if {[regexp {^\s*(PIN|OBS|END\s+\S)} $line]} {
+      set supply 0
+    } elseif {[regexp {^\s*USE\s+(POWER|GROUND)\s*;} $line]} {
+      set supply 1
+    }
+    if {$supply && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x1 y1 x2 y2]
+        && $x2 - $x1 > 10 * ($y2 - $y1)} {
+      set step [expr {($x2 - $x1) / $pieces}]
+      for {set piece 0} {$piece < $pieces} {incr piece} {
+        set left [expr {$piece == 0 ? $x1 : $x1 + $piece * $step}]
+        set right [expr {$piece == $pieces - 1 ? $x2 : $x1 + ($piece + 1) * $step}]
+        lappend kept [format "%sRECT  %.3f %s %.3f %s ;" $indent $left $y1 $right $y2]
+      }
+    } else {
+      lappend kept $line
+    }
+  }
+  set target [open $lef w]
+  puts -nonewline $target [join $kept \n]
+  close $target
 }
 puts "write_views: wrote ${design}_$corner.lib"
