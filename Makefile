@@ -44,7 +44,7 @@ FLOW_FILES := flow/$(LEVEL)/config.mk $(filter-out $(LATE_FILES),$(wildcard flow
               $(FLOW_SDC) $(FUNC_SDC)
 STAMPS := $(BUILD)/stamps
 
-.PHONY: help ci signoff synth floorplan place cts route final views early reset-check equivalence scan-shift FORCE
+.PHONY: help ci signoff synth floorplan place cts route final views early reset-check equivalence scan-shift ir-split FORCE
 help:
 	@echo "make ci            the checks of every landing: benches, mutants, both flows, early sign-off"
 	@echo "make signoff       every level to GDS, then a whole sign-off run of each"
@@ -60,12 +60,21 @@ ci:
 	scripts/ci.sh
 
 # Sign-off of every level from a clean checkout: the lane to GDS and views,
-# then the top on them; each whole run fails on what is still open
+# then the top on them, each with a whole sign-off run, then the project's
+# own scripts. Every step runs, and the target fails if any of them failed.
 signoff:
 	$(MAKE) --no-print-directory lane-final lane-views
-	$(SIGNOFF_EXE) run signoff/ebe_lane.toml -j $(NUM_CORES)
 	$(MAKE) --no-print-directory top-final
-	$(SIGNOFF_EXE) run signoff/ebe_top.toml -j $(NUM_CORES)
+	@failed=""; \
+	for step in "$(SIGNOFF_EXE) run signoff/ebe_lane.toml -j $(NUM_CORES)" \
+	            "$(SIGNOFF_EXE) run signoff/ebe_top.toml -j $(NUM_CORES)" \
+	            "$(MAKE) --no-print-directory ir-split" "$(MAKE) --no-print-directory flat-timing" \
+	            "$(MAKE) --no-print-directory lane-scan-shift" "$(MAKE) --no-print-directory top-scan-shift" \
+	            "$(MAKE) --no-print-directory lane-equivalence" "$(MAKE) --no-print-directory top-equivalence" \
+	            "$(MAKE) --no-print-directory reset-check"; do \
+	  echo "== $$step"; $$step || failed="$$failed; $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed$$failed"; exit 1; fi; echo "signoff: every step passed"
 
 # Four-state simulation of the reset at both levels
 reset-check:
@@ -83,6 +92,25 @@ SCAN_NETLISTS_ebe_top = build/ebe_top/final/ebe_top.v build/ebe_lane/final/ebe_l
 scan-shift:
 	$(PYTHON) scripts/scan_shift.py $(LEVEL) $(SCAN_NETLISTS_$(LEVEL)) --build build/scan_shift/$(LEVEL) \
 	  --report $(BUILD)/final/scan_shift.txt --threads $(NUM_CORES)
+
+# Flat timing of the top with each lane from its own netlist and parasitics,
+# and the clock arrival at every level's registers; two sessions side by side.
+# It reads both levels' last whole sign-off runs (netlists, parasitics of each
+# corner and the top's report), so run those first.
+.PHONY: flat-timing
+FLAT_LANE_SIGNOFF ?= build/signoff/ebe_lane
+FLAT_TOP_SIGNOFF ?= build/signoff/ebe_top
+FLAT_STA ?= $(or $(shell command -v sta),$(PNR_EXE))
+FLAT_LIBS = $(filter-out %/ebe_lane_ss.lib %/ebe_lane_ff.lib,$(1))
+flat-timing:
+	$(PYTHON) scripts/flat_timing.py --lane-signoff $(FLAT_LANE_SIGNOFF) --top-signoff $(FLAT_TOP_SIGNOFF) \
+	  --top-def $(FLAT_TOP_SIGNOFF)/layout/final.def \
+	  --libs-ss '$(call FLAT_LIBS,$(TIMING_LIBS))' --libs-ff '$(call FLAT_LIBS,$(TIMING_LIBS_FF))' --lanes $(LANES) \
+	  --sta $(FLAT_STA) --jobs 2 --threads $$(( $(NUM_CORES) > 1 ? $(NUM_CORES) / 2 : 1 )) --out build/flat
+
+# Static drop of each rail: the lane's own share, the top's, and their sum
+ir-split:
+	$(PYTHON) scripts/ir_split.py --lane build/signoff/ebe_lane/report.json --top build/signoff/ebe_top/report.json
 
 # Shorthands for each level
 lane-%: FORCE
