@@ -39,6 +39,7 @@ step reset_check make reset-check
 step top_place make top-place NUM_CORES=8
 step top_early make top-early-placed
 step top_route make top-final NUM_CORES=8
+step top_equivalence make top-equivalence
 
 wait "$function_pid"
 
@@ -46,7 +47,7 @@ wait "$function_pid"
 passed=0
 failed=0
 echo
-for name in function_lane function_top lane_route lane_early lane_scan lane_equivalence reset_check top_place top_early top_route; do
+for name in function_lane function_top lane_route lane_early lane_scan lane_equivalence reset_check top_place top_early top_route top_equivalence; do
   status="build/ci/$name.status"
   if [ ! -f "$status" ]; then
     echo "FAIL $name: no verdict"
