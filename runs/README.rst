@@ -263,3 +263,48 @@ overflow of a few trial global routes of the placed top.
      - 0
      - 0
      - 14,596 um2 core
+   * - ``top_signoff_first``, lane at its 66% outline, whole sign-off run
+     - lane
+     - routed, sign-off PASS (28 checks)
+     - +25.7
+     - 0
+     - +7.7 at FF
+     - 0
+     - 0
+     - 65.8% of a 13,818 um2 core, 33,939 cells
+   * - ``top_signoff_first``, routed top, own extraction
+     - top
+     - routed
+     - +31
+     - 0
+     - -7.3 at FF
+     - 1 track
+     - 0
+     - 45,781 cells (7,173 hold buffers), die 144,770 um2
+   * - ``top_signoff_first``, whole sign-off run
+     - top
+     - routed, sign-off FAIL (structure, crossings, slack, constrained, ir)
+     - +13.3
+     - 0
+     - -5.5 at FF
+     - 1 track
+     - 0
+     - 45,781 cells
+   * - ``top_hold_eco``, ECO judged on OpenROAD's extraction with cut resistances
+     - top
+     - routed, sign-off slack check PASS
+     - +2.75
+     - 0
+     - +0.37 at FF
+     - 1 track
+     - 0
+     - 45,785 cells (4 ECO buffers)
+   * - ``top_signoff_second``, whole sign-off run
+     - top
+     - routed, sign-off PASS (29 checks)
+     - +2.75
+     - 0
+     - +0.37 at FF
+     - 1 track
+     - 0
+     - 45,785 cells, die 144,770 um2, drop 1.11% VDD

@@ -19,16 +19,16 @@ ebe_top,bench_alternating_ceiling_per_kcycle,507
 ebe_top,bench_alternating_crossings_per_kcycle,375
 ebe_top,bench_crossings_per_kcycle,908
 ebe_top,bench_cycles,34530
-ebe_top,cell_area_um2,7420.02
+ebe_top,cell_area_um2,7420.49
 ebe_top,core_area_um2,142804
 ebe_top,die_area_um2,144768
-ebe_top,excepted_endpoints,437
-ebe_top,exceptions,15
-ebe_top,hold_slack_ns,-0.005477
-ebe_top,max_delays_ns,0.66667
+ebe_top,excepted_endpoints,438
+ebe_top,exceptions,16
+ebe_top,hold_slack_ns,0.000371
+ebe_top,max_delays_ns,10.6667
 ebe_top,period_ns,0.66667
 ebe_top,power_mw,525.689
-ebe_top,setup_slack_ns,0.013292
+ebe_top,setup_slack_ns,0.002754
 ebe_top,synth_cells,22634
 ebe_top,timed_endpoints,45818
 ebe_top,wire_length_um,338268

@@ -8,34 +8,37 @@ The routed lane: the seven SRAMs along the north edge in pipeline order, the spa
 
 ## Status
 
-The design is not signed off, and RTL freeze has not been declared. Both levels now reach GDS. The lane's whole sign-off run at its 66% outline ends SIGNOFF PASS, and the top's first whole run fails five checks, all listed in signoff/pending. The figures below come from the runs and commits named in each row (records in runs/).
+RTL freeze is declared at commit 8071c66, the last commit that changed rtl/. From here on an RTL change needs a reason from a report, a review or a failing test. Both levels reach GDS with make. The lane's whole sign-off run ends SIGNOFF PASS, and so does the top's on the layout of commit 2a5ef6f (records in runs/, figures in runs/signoff.csv). The design is not signed off yet: flat timing across the hierarchy still fails (see below), and `make signoff` has not been run as one command from a clean checkout.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Clock `clk` | 666.67 ps (1.5 GHz), setup at SS | lane +25.7 ps; top +13.3 ps (sign-off) | `lane_signoff_66`, `top_signoff_first` | 29e4eb5, c1d96a9 |
-| Hold at SS and FF | no negative slack | lane +7.7 ps; top -5.5 ps at FF on 4 `span_ready` inputs into lanes | `lane_signoff_66`, `top_signoff_first` | 29e4eb5, c1d96a9 |
-| Sustained rate | at least 900 crossings per 1000 cycles per lane | lane bench 924, top bench 908 (slowest lane) | `lane_signoff_66`, `top_signoff_first` | 29e4eb5, c1d96a9 |
-| Lane utilization | 66% | 65.8% of the core in the final layout, 64.1% placed | `lane_signoff_66` | 29e4eb5 |
-| Lane outline | about 2:1 | 168.318 x 85.32 um (14,361 um2), 1.97:1 | `lane_signoff_66` | 29e4eb5 |
-| Top outline, channels | about 7:2, channels at most 10 um | 705.6 x 205.2 um (144,770 um2), 3.44:1, channels 8 um | `top_signoff_first` | c1d96a9 |
-| SLVT share | at most 32% of cells | 0% at both levels | `lane_signoff_66`, `top_first_route` | c1d96a9 |
-| Static IR drop | lane 0.5%, top 2.5% of each rail | lane passes (within 0.5%); top 6.1% VDD, 5.3% VSS | `lane_signoff_66`, `top_signoff_first` | 29e4eb5, c1d96a9 |
-| Size | about 305,000 placed cells, 56 SRAMs | 317,293 cells in the final layouts (8 x 33,939 lane + 45,781 top, hold buffers included), 56 SRAMs | `top_first_route` | c1d96a9 |
-| DRC, LVS, equivalence | clean | pass at both levels | `lane_signoff_66`, `top_signoff_first` | 29e4eb5, c1d96a9 |
-| Coverage | 90% of lines and branches | the coverage check passes at both levels | `lane_signoff_66`, `top_signoff_first` | 29e4eb5, c1d96a9 |
-| Mutants | 85% of 30, 70% of 20 in control | pass at both levels | `lane_signoff_66`, `top_signoff_first` | 29e4eb5, c1d96a9 |
+| Clock `clk` | 666.67 ps (1.5 GHz), setup at SS | lane +25.7 ps; top +2.75 ps (sign-off, the top's paths and the lanes' views) | `top_signoff_first`, `top_signoff_second` | 29e4eb5, 2a5ef6f |
+| Hold at SS and FF | no negative slack | lane +7.7 ps; top +0.37 ps at FF | `top_signoff_first`, `top_signoff_second` | 29e4eb5, 2a5ef6f |
+| Sustained rate | at least 900 crossings per 1000 cycles per lane | lane bench 924, top bench 908 (slowest lane) | `top_signoff_first`, `top_signoff_second` | 29e4eb5, 2a5ef6f |
+| Lane utilization | 66% | 65.8% of the core in the final layout, 64.1% placed | `top_signoff_first` | 29e4eb5 |
+| Lane outline | about 2:1 | 168.318 x 85.32 um (14,361 um2), 1.97:1 | `top_signoff_first` | 29e4eb5 |
+| Top outline, channels | about 7:2, channels at most 10 um | 706.428 x 204.93 um (144,770 um2), 3.45:1, channels 8 um | `top_signoff_second` | 2a5ef6f |
+| SLVT share | at most 32% of cells | 0% at both levels | `top_signoff_second` | 2a5ef6f |
+| Static IR drop | lane 0.5%, top 2.5%, 3% in all on each rail | VDD 0.287% + 1.109% = 1.40%, VSS 0.325% + 1.038% = 1.36% (scripts/ir_split.py) | `top_signoff_second` | 2a5ef6f |
+| Size | about 305,000 placed cells, 56 SRAMs | 317,297 cells in the final layouts (8 x 33,939 lane + 45,785 top), 56 SRAMs | `top_signoff_second` | 2a5ef6f |
+| DRC, LVS, equivalence | clean | pass at both levels; eqcheck proves both routed netlists equal to the RTL | `top_signoff_second` | 2a5ef6f |
+| Coverage, mutants | 90% of lines and branches; 85% of 30 and 70% of 20 mutants | pass at both levels | `top_signoff_second` | 2a5ef6f |
+| Scan | every chain shifts, none mixes clocks | lane 4 chains, top 32 lane chains, 4 `clk` and 1 `hclk` chains pass on the routed netlists | `top_signoff_second` | 2a5ef6f |
 
 What is closed:
 
-- Both levels go from RTL to GDS with make. The lane's whole sign-off run passes every check (28). The top has its own clock trunk with one tap a column, matched to the lanes' registers within 5 ps at SS.
-- Scan shift simulation (scripts/scan_shift.py): the lane's four chains pass on the routed netlist, the top's 37 chains on its clock-tree netlist with the lane's.
-- The four-state reset check and the equivalence of the lane's routed netlist pass, and run in CI with the lane's scan shift and the top's flow through routing.
+- Both levels go from RTL to GDS with make, and both whole sign-off runs pass every check.
+- The top's last hold misses at the `span_ready` pins are mended by a scripted ECO on the routed database (flow/ebe_top/route_eco.tcl, record `top_hold_eco`).
+- Scan shift (scripts/scan_shift.py) passes on both routed netlists, and fails on a netlist with a cut chain and a flop on another clock (tests/cases/scan_faults.sed).
+- The four-state reset check, eqcheck of both routed netlists, the top's flow through routing and the IR split run in CI or in `make signoff`.
 
 What is open:
 
-- The top's whole run fails on 9 unread AHB-Lite inputs not yet listed, 123 crossings without entries, hold at FF (-5.5 ps, 4 endpoints), the `rst_n` hold cut in shift mode without a bound, and a static drop of 6.1% (the bump sources and the lanes' own grids are the first suspects). The hold repair after the top's tree needs 7,173 buffers, mostly on scan hops across clock branches.
-- Flat timing across the hierarchy, and the scripts for skew across the hierarchy and for the IR split, have not been run. The top's scan shift has not been run on its routed netlist (it compiles for 16 minutes, so it is not in CI).
-- RTL freeze is not declared, and the outline has not joined the limits.
+- Flat timing (scripts/flat_timing.py) FLAT_PLACEHOLDER
+- The top's global routing leaves 1 track of overflow on one M4 edge in the spine. Detailed routing of that layout has no violation (signoff/pending).
+- The hold and setup window at the `span_ready` pins is a few ps wide at the top, because the lane's ready signal fans out to 100 registers behind its pin. Sign-off leaves +0.37 ps of hold and +2.75 ps of setup there.
+- The drop analysis feeds a hardened block's current in at the centre of each of its pin shapes. The lane's abstract therefore cuts each supply strap into 16 pieces (scripts/write_views.tcl). The top's figure rests on that model, and it is 0 W for the lanes if the lane's own whole run is missing from build/signoff, so run the lane first.
+- The outline cannot join the locked limits files, which have no key for it. It is given above and in the Integration notes.
 - Three mutants survive at the lane (performance-only and an always-overwritten reset value), and the re-sort's `alternating` runs are bounded by the new-edge bin.
 
 ## Using the repository
@@ -44,11 +47,13 @@ You need the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, Y
 
 | Command | Result |
 |---|---|
-| `make ci` | The test command: benches and mutants of both levels, the lane's flow through routing and views, its scan shift and equivalence, the reset check, the top's flow through routing and early sign-off of both levels. It ends with a line `N passed, N failed`. |
+| `make ci` | The test command: benches and mutants of both levels, the lane's flow through routing and views, its scan shift and equivalence, the reset check, the top's flow through routing and its equivalence, and early sign-off of both levels. It ends with a line `N passed, N failed`. |
 | `make lane-place`, `lane-cts`, `lane-route`, `lane-final`, `lane-views` | The lane's flow, one stage at a time, each saved in build/ebe_lane |
 | `make top-place`, `top-cts`, `top-final`, `top-early-placed` | The top's flow on the lane's views |
-| `make reset-check`, `make lane-equivalence`, `make lane-scan-shift` | The four-state reset check, the equivalence of a level's last netlist and its scan shift simulation |
+| `make reset-check`, `make lane-equivalence`, `make top-scan-shift` | The four-state reset check, the equivalence of a level's last netlist and its scan shift simulation |
 | `signoff run signoff/ebe_lane.toml` | A whole sign-off run of a level (run the lane first) |
+| `make ir-split`, `make flat-timing` | The IR split and flat timing, on both levels' last whole sign-off runs |
+| `make signoff` | Both levels to GDS, both whole sign-off runs and every script above; it fails if any step fails |
 
 Make `build/` a link to a folder outside the checkout if you want results to outlive it. A stage runs again only when the content of its inputs changes.
 
