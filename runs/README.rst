@@ -308,3 +308,12 @@ overflow of a few trial global routes of the placed top.
      - 1 track
      - 0
      - 45,785 cells, die 144,770 um2, drop 1.11% VDD
+   * - ``top_flat_timing``, top and lanes flat
+     - top and lanes
+     - routed, flat timing FAIL (setup, column 3 clock)
+     - -3.9
+     - -11.5
+     - +6.5 at FF
+     -
+     -
+     - 149,642 endpoints

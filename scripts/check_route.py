@@ -155,8 +155,8 @@ def main():
             misses.append(("%s_routed_%s_%s_%s" % (args.level, mode, corner, check), "%+.1f ps" % value))
 
     failed = 0
-    stale = sorted(key for key in pending if ":" not in key and key.startswith(args.level + "_")
-                   and key not in {miss[0] for miss in misses})
+    own = re.compile(r"%s_(router_violations|eco_router_violations|overflow|unrouted|routed_\w+)$" % args.level)
+    stale = sorted(key for key in pending if own.match(key) and key not in {miss[0] for miss in misses})
     for key in stale:
         print("check_route: FAIL, nothing fails under the pending row %s: remove the row" % key)
         failed += 1

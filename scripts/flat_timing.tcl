@@ -115,10 +115,13 @@ foreach name [lrange [split [string trim $annotation] \n] 1 end] {
     break
   }
   set pin [get_pins -quiet $name]
-  if {![llength $pin]} {
+  if {[llength $pin]} {
+    set net [get_nets -quiet -of_objects $pin]
+  } elseif {[llength [set pin [get_ports -quiet $name]]]} {
+    set net [get_nets -quiet $name]
+  } else {
     fail "unannotated driver $name is not found"
   }
-  set net [get_nets -quiet -of_objects $pin]
   if {[llength $net] && ([llength [get_pins -quiet -of_objects $net -filter "direction == input"]] ||
       [llength [get_ports -quiet -of_objects $net -filter "direction == output"]])} {
     lappend loaded [get_full_name $pin]

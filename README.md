@@ -34,7 +34,7 @@ What is closed:
 
 What is open:
 
-- Flat timing (scripts/flat_timing.py) FLAT_PLACEHOLDER
+- Flat timing (scripts/flat_timing.py, record `top_flat_timing`) fails. It reads -3.9 ps of setup at SS from `span_ready` into four lanes, because read flat the port budgets count from the mean arrival of all registers, lanes' included. It also finds the top's column 3 registers 17.9 ps ahead of their lanes' registers at SS, and columns 0 to 2 about 7 ps ahead, against 10 ps. Paths inside the lanes equal the lane's own sign-off. Both stand in signoff/pending.
 - The top's global routing leaves 1 track of overflow on one M4 edge in the spine. Detailed routing of that layout has no violation (signoff/pending).
 - The hold and setup window at the `span_ready` pins is a few ps wide at the top, because the lane's ready signal fans out to 100 registers behind its pin. Sign-off leaves +0.37 ps of hold and +2.75 ps of setup there.
 - The drop analysis feeds a hardened block's current in at the centre of each of its pin shapes. The lane's abstract therefore cuts each supply strap into 16 pieces (scripts/write_views.tcl). The top's figure rests on that model, and it is 0 W for the lanes if the lane's own whole run is missing from build/signoff, so run the lane first.
