@@ -66,3 +66,19 @@ Outside the sign-off command, on the same layout:
 * eqcheck of the top's routed netlist against its RTL: PASS in 8 s.
 * A clean clone of 5e03b81 ran .ci/run with an empty HOME: 11 passed,
   0 failed.
+
+``make signoff`` on a clean clone of f61a92b (67 minutes, 10 cores) rebuilt
+both levels from the committed files and ran every step::
+
+    SIGNOFF PASS ebe_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ebe_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    ir_split: pass
+    flat_timing: FAIL, func SS setup: worst slack -3.9 ps; clk at SS: column 3's registers -17.9 ps from its lanes' mean, beyond 10 ps
+    scan_shift: PASS (lane and top)
+    eqcheck: ebe_lane: PASS in 11 s
+    eqcheck: ebe_top: PASS in 6 s
+    signoff: failed; make --no-print-directory flat-timing
+
+The record check passed at both levels, so the rebuilt figures lie within
+the tolerance of runs/signoff.csv, and flat timing gave the same figures as
+``top_flat_timing``.

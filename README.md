@@ -8,7 +8,7 @@ The routed lane: the seven SRAMs along the north edge in pipeline order, the spa
 
 ## Status
 
-RTL freeze is declared at commit 8071c66, the last commit that changed rtl/. From here on an RTL change needs a reason from a report, a review or a failing test. Both levels reach GDS with make. The lane's whole sign-off run ends SIGNOFF PASS, and so does the top's on the layout of commit 2a5ef6f (records in runs/, figures in runs/signoff.csv). The design is not signed off yet: flat timing across the hierarchy still fails (see below), and `make signoff` has not been run as one command from a clean checkout.
+RTL freeze is declared at commit 8071c66, the last commit that changed rtl/. From here on an RTL change needs a reason from a report, a review or a failing test. Both levels reach GDS with make. The lane's whole sign-off run ends SIGNOFF PASS, and so does the top's on the layout of commit 2a5ef6f (records in runs/, figures in runs/signoff.csv). `make signoff` on a clean clone of commit f61a92b took 67 minutes. It rebuilt both levels, ended SIGNOFF PASS at both (lane 29 checks, top 30, the record check included), and passed the IR split, both scan shifts, both equivalence checks and the reset check. It failed only on flat timing, so the design is not signed off yet (see below).
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
