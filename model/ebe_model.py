@@ -326,11 +326,13 @@ class Lane:
         new = self.open_edges
         self.open_edges = []
         merged = []
+        order = []
         aet_index = 0
         new_index = 0
         while aet_index < len(self.aet) or new_index < len(new):
             take_aet = new_index >= len(new) or (
                 aet_index < len(self.aet) and self.aet[aet_index].x <= new[new_index].x)
+            order.append(take_aet)
             if take_aet:
                 merged.append(self.aet[aet_index])
                 aet_index += 1
@@ -340,6 +342,7 @@ class Lane:
         taken = merged[:LINE_EDGES]
         dropped = len(merged) - len(taken)
         self.new_taken = len(new)
+        self.merge_order = order
 
         crossings = []
         written = []
@@ -400,6 +403,8 @@ class Lane:
         crossings, dropped = self.step(line)
         result = LineResult(line, bank, crossings, list(self.tiles[bank]), dropped)
         result.new_edges = self.new_taken
+        result.merge_order = self.merge_order
+        result.written = len(self.aet)
         self.finish_line(result)
 
         if dropped:
