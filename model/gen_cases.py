@@ -44,6 +44,7 @@ OP_NOTE = 0x0F
 OP_CEILING = 0x10
 OP_STROBES = 0x11
 OP_RATE = 0x12
+OP_BOUND = 0x13
 OP_END = 0xFF
 
 # Setup flags
@@ -139,6 +140,9 @@ class LaneCase:
 
     def ceiling(self, rate):
         self.commands.append(command(OP_CEILING, int(rate)))
+
+    def bound(self, rate):
+        self.commands.append(command(OP_BOUND, int(rate)))
 
     def rate(self, count, cycles):
         """The next count records must be taken within cycles of the first."""
@@ -743,6 +747,17 @@ def lane_backpressure(rng):
     case.read(REG_BIN_DROPS)
     case.read(REG_STATUS)
     read_status(case)
+
+    # The head stalls just as a line's third span is sent at its marker, so the merger stops with the
+    # re-sort's output register empty, and the next line arrives behind it before the head takes again
+    case.note(5)
+    case.ready(READY_LOW_FOR, duration=600)
+    three = [Shape(pixels(200 + 400 * number), pixels(300 + 400 * number), 1300, 1) for number in range(3)]
+    case.records(line_edges(0, three) + [line_end_record(0, 0, 1300)])
+    many = [Shape(pixels(100 + 300 * number), pixels(200 + 300 * number), 1301, 1) for number in range(30)]
+    case.records(line_edges(0, many) + [line_end_record(0, 0, 1301)])
+    case.wait_lines()
+    read_status(case)
     return case
 
 
@@ -756,6 +771,33 @@ def lane_alternating(rng):
         case.records(records)
     case.wait_lines()
     case.ceiling(bin_ceiling(case.model.lines_out))
+    read_status(case)
+    return case
+
+
+def lane_handoff(rng):
+    """Nearly full lines whose edges stay in the active table, so the new-edge bin sets no bound, with a
+    few repeat-pass lines that hold the merger back while the next lines wait for ring entries."""
+    case = LaneCase("handoff", PRINT_FIGURE)
+    case.note(1)
+    standard_setup(case, rng, bias_range=(40, 127))
+    case.note(2)
+    lines = 24
+    first = 5000
+    flow = [random_shape(rng, first, lines, x_high=X_MAX - pixels(200)) for _ in range(110)]
+    for shape in flow:
+        shape.left_slope = shape.right_slope = rng.randint(-64, 64)
+    bias_of = table_bias(case.model)
+    for offset in range(lines):
+        new = list(flow) if offset == 0 else []
+        if offset in (4, 5, 10, 16, 17):
+            new += cluster(case.model, 0, first + offset, rng, 16, bias_of)
+        case.records(line_edges(0, new) + [line_end_record(0, 0, first + offset)])
+    case.wait_lines()
+    results = case.model.lines_out
+    if sum(result.new_edges for result in results[1:]) * 2 > sum(result.count for result in results[1:]) // 4:
+        raise ModelError("handoff: too many new edges after the first line")
+    case.bound(stepper_rate(results))
     read_status(case)
     return case
 
@@ -1124,6 +1166,7 @@ LANE_RUNS = [
     ("workload", lane_workload),
     ("backpressure", lane_backpressure),
     ("alternating", lane_alternating),
+    ("handoff", lane_handoff),
     ("repass", lane_repass),
     ("short", lane_short),
     ("config", lane_config),
@@ -1913,6 +1956,8 @@ def main():
             total += save_lane(case, folder)
             print("    lane: %d lines, stepper bound %.0f crossings per kcycle%s"
                   % (len(case.model.lines_out), stepper_rate(case.model.lines_out), ceiling_text(case)))
+        if name not in dict(TOP_RUNS):
+            continue
         top = dict(TOP_RUNS)[name](random.Random(seed + 1), options.lanes)
         total += save_top(top, folder)
         rates = [stepper_rate(lane.lines_out) for lane in top.model.lanes if lane.lines_out]
