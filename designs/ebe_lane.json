@@ -35,6 +35,7 @@
       "+test=workload",
       "+test=backpressure",
       "+test=alternating",
+      "+test=handoff",
       "+test=repass",
       "+test=short",
       "+test=config",
