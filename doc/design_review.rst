@@ -23,7 +23,7 @@ Each row names the bench run or layout run that covers it. A bench run named ``+
      - Alternating lines of 256 and 32 crossings, with SB0 and SB1 changing hands a whole line at a time. Line k+2 waits about 217 cycles for SB0, and two lines of 288 crossings take about 525 cycles, 0.55 crossing a cycle.
      - serious
      - SB0 and SB1 form one ring of 512 entries, interleaved by address bit 0, with the write and the read on opposite banks and entries freed as they are read.
-     - ``+test=alternating``, lane and top, which prints the rate beside the new-edge bin's ceiling: 530 against 562 at the lane. The case is bounded by the bin, below the failing case's 550, so it cannot show the ring's hand-off on its own. Open.
+     - ``+test=handoff`` on the lane bench: 24 lines of 220 to 238 crossings whose edges stay in the active table after the first line, so that the bin sets no bound, with five repeat-pass lines that hold the merger back. Lines wait for ring entries in 1,427 cycles (counted on the lane's cycle model, which follows the RTL cycle for cycle in this run), and the rate is 759 against the stepper's bound of 795 with the repeat passes, against the failing case's 550. The sustained workload also makes lines wait for ring entries (268 cycles) and runs at 924 against its bound of 930. ``+test=alternating`` (530 against the bin's ceiling of 562) never makes a line wait for the ring. Closed.
    * - R3
      - Line k+1 may enter the network only once line k's order check is known. Each boundary then costs 10 to 26 cycles, and a run of 32-crossing lines reaches at most 0.76 crossing a cycle.
      - serious
@@ -112,3 +112,37 @@ Each row names the bench run or layout run that covers it. A bench run named ``+
      - serious
      - Tile and line-end records carry a bank bit, and the ingress holds a tile for a bank while a line of that bank is ahead of the bias unit's output.
      - ``+test=bands``, lane and top. Passes.
+
+Mutants
+-------
+
+The lane's mutant check draws its mutants from the RTL. In the last run before the lane bench had its cycle compare, two of them survived and three were judged equivalent. Each has a test or an argument from the design below. A test was checked by running the lane bench on a copy of the RTL with that one change made by hand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 12 52
+
+   * - Mutant
+     - Change
+     - Verdict
+     - Test or argument
+   * - 21
+     - ``resort.sv``: ``out_load`` loses ``!out_valid``, so the re-sort's empty output register loads only while the merger is ready
+     - killed
+     - The change costs a cycle and no value, so only the cycle compare can see it, and only if the merger stalls while the output register is empty and a word arrives behind it. Phase 5 of ``+test=backpressure`` stalls the head just as a line's third span leaves at its marker, with a long line behind it. The bench stops at ``ERROR cycle 20418: cycle mismatch: span_valid is 0, the model expects 1``. The same run with the compare off passes.
+   * - 110
+     - ``resort.sv``: ``repeat_room`` stuck at 1, so the repeat reader ignores the three-pair limit of its buffer
+     - survives
+     - The change acts only in a read slot in which three repeat pairs are read and not yet taken. The reader issues at most one pair every two cycles and the collector takes a pair in every cycle, so that count reaches three only if the collector refuses pairs in two cycles in a row during a repeat pass. During a repeat pass the collector holds an even count, so it refuses only with 8 crossings held and no launch. A launch there cannot wait for a block of the same pass launched in the cycle before, so it waits only for a group credit or a trailer, both freed by the ring's writer at a crossing a cycle, the rate at which the reader brings crossings. No run, and none of 24 more cases with up to 20 repeat passes on the cycle model, reached that state. This is an argument and not a proof, so the mutant stays a survivor.
+   * - 9
+     - ``line_table.sv``: ``repeat_slot`` is not reset
+     - equivalent
+     - ``repeat_slot`` is loaded with the oldest failed slot in every cycle, reset or not. It is read only together with ``repeat_valid``: to start a repeat pass, to pick that pass's base and length, and to mark the slot. ``repeat_valid`` is still reset to 0, and it is loaded in the same cycle and from the same search as ``repeat_slot``. So every cycle in which ``repeat_slot`` is read follows a load that is the same in both designs.
+   * - 13
+     - ``clock_gate.sv``: test enable stuck at 1 on the bias unit's stage 6 clock gate
+     - equivalent
+     - The gate then lets ``p6`` and ``p6_shift`` load in every cycle, not only behind a valid stage 5. Those registers are read only by ``release_valid``, which is qualified by ``p6_valid``, and by ``out_data`` and ``release_bank``, whose own clock gate opens only with ``p6_valid``. ``p6_valid`` has its own ungated register. A value loaded while ``p6_valid`` is low is therefore overwritten before any register that reaches a port can take it.
+   * - 98
+     - ``edge_stepper.sv``: ``current_write_bank`` resets to 1, not 0
+     - equivalent
+     - ``current_write_bank`` is loaded at every line start, from the bank that the last line wrote, so the reset value lives only until the first line starts. Until then it reaches ``s1_write_bank``, ``s2_write_bank`` and ``w_write_bank``, which are used only in the bank enables and addresses behind ``write_next`` and ``bank_done``. Both are 0 until a line has issued, because ``write_next`` needs a stepped edge or a marker and ``bank_done`` a marker that has passed the write stage. The first line's start word carries the reset value along, but a start word writes nothing. The first edge after it carries the value loaded at the start. No SRAM access and no output can therefore see the reset value.
