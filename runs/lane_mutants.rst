@@ -48,4 +48,4 @@ The check takes less than half its former time because a run on a mutant now end
 What went unchecked
 -------------------
 
-Mutant 110 survives. A proof that no input reaches it would need a bounded model check of the re-sort with free data, which was not run. The kills were checked by hand for mutants 21 and 110 only. The other verdicts are the sign-off command's.
+Mutant 110 survives. A proof that no input reaches it would need a bounded model check of the re-sort with free data, which was not run. Only mutants 21 and 110 were also run by hand on copies of the RTL. The other verdicts are the sign-off command's.
