@@ -17,3 +17,8 @@ set_multicycle_path -hold 14 -from [get_ports scan_en]
 # The functional minimum of 17 ps leaves the configuration inputs short of
 # hold in shift at FF.
 set_input_delay {*}$core -min 0 [get_ports {rec_valid rec_data[*] cfg_req cfg_write cfg_addr[*] cfg_wdata[*] rst_n scan_in[*]}]
+
+# Repair span_ready's hold 8 ps beyond its budget, and not the flow's 10.
+# Its window is narrow. The routed wires took about 6 ps of hold there, and
+# what is left goes to its setup.
+set_input_delay {*}$core -min -18 [get_ports span_ready]

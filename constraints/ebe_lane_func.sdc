@@ -44,9 +44,14 @@ set_output_delay {*}$core -min -12 $spine_outputs
 # Span port
 # The span pins face the top's own span ports, so they take the top's budgets
 # (300 ps in, 265 ps out) and 40 ps more for the top's wire to the die edge.
-# span_ready keeps the top's own minimum of 0, with no credit for that wire.
-set_input_delay {*}$core -max 340 [get_ports span_ready]
-set_input_delay {*}$core -min 0 [get_ports span_ready]
+# span_ready is held to tighter budgets each way for the top's clock. The
+# top's budget counts from its registers' mean, unshared with the lane's
+# pin, so the derates on the 300 ps at SS from the clk port to the lane's
+# pin take about 30 ps of setup, and on the 250 ps at FF about 25 ps of
+# hold, of which the top's input buffer gives back 10. The rest allows for
+# the top's registers standing off the lane's.
+set_input_delay {*}$core -max 380 [get_ports span_ready]
+set_input_delay {*}$core -min -20 [get_ports span_ready]
 set_output_delay {*}$core -max 305 [get_ports {span_valid span_data[*]}]
 set_output_delay {*}$core -min -12 [get_ports {span_valid span_data[*]}]
 

@@ -276,7 +276,7 @@ Lane budgets
 
 The lane's own port budgets come from the top's flop-to-flop paths across the boundary. Each such path runs from a register in the spine to a register inside the lane, or back, across a few microns of wire. The 646.7 ps left after uncertainty is split in half, so that each side has 323 ps. The spine's side needs a clock-to-output, a buffer and a short wire, about 100 ps at SS, and the rest covers the difference between the spine's clock and the lane's. The span ports take the top's port budgets with 40 ps more for the top's wire from the lane's pins to the die edge.
 
-The spine flops' latency is matched to the lane's insertion delay at FF, where hold is tightest, and the two trees scale differently at SS. Every path across the boundary therefore keeps 10 ps of hold margin in the lane's budget.
+The spine flops' latency is matched to the lane's insertion delay at FF, where hold is tightest, and the two trees scale differently at SS. Every path across the boundary therefore keeps 10 ps of hold margin in the lane's budget. The top's ``span_ready`` budget counts from the mean arrival of the top's own registers, and that path shares nothing of the clock with the lane's pin. The derates on the 300 ps at SS and the 250 ps at FF from the ``clk`` port to the lane's pin then take about 30 ps of setup and 25 ps of hold, of which the top's input buffer gives back about 10 ps. The lane's ``span_ready`` budget takes these figures and a few picoseconds by which the top's registers may stand off the lane's, so that the top is left with room on both sides of the pin.
 
 .. list-table::
    :header-rows: 1
@@ -291,8 +291,8 @@ The spine flops' latency is matched to the lane's insertion delay at FF, where h
      - 323 ps
      - -12 ps, the spine flop's hold at FF (2 ps) and 10 ps more
    * - ``span_ready`` (input)
-     - 340 ps, the top's 300 ps and 40 ps
-     - 0, the top's own minimum, with no credit taken for the top's buffer and wire
+     - 380 ps, the top's 300 ps, 40 ps for the top's wire and 40 ps for the top's clock
+     - -20 ps, the top's own minimum less 20 ps for the top's clock
    * - ``span_valid``, ``span_data`` (outputs)
      - 305 ps, the top's 265 ps and 40 ps
      - -12 ps
