@@ -547,8 +547,9 @@ def main():
         "# matched by register name. An endpoint is listed when it is new, or when its fan-in is",
         "# another function of the same registers, ports and macro outputs. cone counts the gates in",
         "# its fan-in in the changed netlist, and new those that compute a function that no net of the",
-        "# base netlist computes. These are the gates that this synthesis built, so where it",
-        "# restructured a cone (the read multiplexer) a patch made at the nets needs fewer.",
+        "# base netlist computes. These are the gates that this synthesis built. A patch made at",
+        "# the nets can need fewer, because it can rewire an input of an existing gate (the rule",
+        "# registers' load selects, the read multiplexer) where this count takes a new gate.",
         "# clock names what drives a register's clock.",
         "#",
         f"{'endpoint':34} {'status':8} {'clock':26} {'cone':>5} {'new':>5}",
