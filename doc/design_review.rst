@@ -146,3 +146,108 @@ The lane's mutant check draws its mutants from the RTL. In the last run before t
      - ``edge_stepper.sv``: ``current_write_bank`` resets to 1, not 0
      - equivalent
      - ``current_write_bank`` is loaded at every line start, from the bank that the last line wrote, so the reset value lives only until the first line starts. Until then it reaches ``s1_write_bank``, ``s2_write_bank`` and ``w_write_bank``, which are used only in the bank enables and addresses behind ``write_next`` and ``bank_done``. Both are 0 until a line has issued, because ``write_next`` needs a stepped edge or a marker and ``bank_done`` a marker that has passed the write stage. The first line's start word carries the reset value along, but a start word writes nothing. The first edge after it carries the value loaded at the start. No SRAM access and no output can therefore see the reset value.
+
+Late change
+-----------
+
+The Specification's Late change section and the ECO plan (eco/plan.rst) were given to a reviewer who had no part in them, with the requirements and nothing else. The review gave findings L1 to L18. A row whose test or run has not been made yet says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - A select of the limit ahead of the compare puts the class bit, with 19 select loads and a buffer or two, in series with the compare. It settles 40 to 70 ps after ``space_limit`` and costs more than the 60 ps kept in the loop.
+     - serious
+     - The class bit selects the result of two parallel compares (``x < solder_limit`` and ``x < space_limit``), so it drives one gate in the loop.
+     - The changed RTL (eco/rtl.patch). Loop slack of the ECO database at SS with extraction, beside the base figure: not run yet.
+   * - L2
+     - New flops on frozen clock leaves load them more, so the leaves' slew and delay rise, and the loop's launch moves.
+     - moderate
+     - Spread the new flops over leaves with spare load, check each leaf against the limits, and time the whole lane after the ECO.
+     - Sign-off of the ECO lane, every mode and corner: not run yet.
+   * - L3
+     - The Specification names a 10-bit threshold select ahead of the compare, which would put an adder in the loop. The plan builds two sums instead.
+     - moderate
+     - The Specification is to describe the built structure and its measured cell count and slack.
+     - Not done yet.
+   * - L4
+     - The plan uses ``in_data[19]`` without naming it as class bit 0.
+     - moderate
+     - The Lane pipeline page gives the merger's crossing word with ``class`` in bits 20:19, so bit 19 is class bit 0. Only the opening crossing's class selects the threshold, as the Specification states.
+     - Mixed-class gaps in both orders in the changed revision's cases: not written yet.
+   * - L5
+     - A threshold written while lines are in flight is read when each span closes, so one line can use both values. The plan claims a line-boundary rule that the design does not keep.
+     - serious
+     - The Interface page's rule for ``MIN_SPACE`` applies: a line in flight may use either value for each of its crossings, and the model accepts either. The plan's sentence is to be corrected.
+     - A write stepped across a line boundary with both classes closing, against the model: not written yet.
+   * - L6
+     - Software that writes both thresholds in two accesses runs lines in between with unequal thresholds, and base software that writes only ``MIN_SPACE`` sees different spans for the solder-mask class.
+     - moderate
+     - Kept as the Specification states it: write both between frames to keep the base behaviour. The Integration notes say so.
+     - Equal thresholds against the base revision's spans: not run yet.
+   * - L7
+     - Broadcast and lane-window writes of 0x103 in either order, and read-back through the frozen top.
+     - moderate
+     - Check the top's forwarding of word 0x103 in its RTL and in a top run with the ECO lanes.
+     - Not run yet.
+   * - L8
+     - The rule registers are told apart by ``cfg_addr[0]`` alone, so a write to 0x103 loads ``MIN_WIDTH``, and a new register on the shared rule gate with no load enable of its own takes every rule write.
+     - serious
+     - A full address compare for each rule register's load and for the read multiplexer.
+     - The changed RTL. Writes of 0x100, 0x101, 0x102 and 0x103 in turn with read-back after each: not written yet.
+   * - L9
+     - A synchronous reset of flops behind a gate that opens only on writes never reaches them.
+     - moderate
+     - The rule gate's enable already includes the reset (``rule_write | rst``), and the new register takes the core reset with the other rule registers, as the Interface page gives for them.
+     - Four-state reset check of the changed lane, and accesses in the first cycle after each reset: not run yet.
+   * - L10
+     - ``solder_limit`` without a reset, or with another reset than the ECO's flops, breaks equivalence or gives X after reset.
+     - minor
+     - ``solder_limit`` resets like ``space_limit``.
+     - The changed RTL, and equivalence of the ECO: not run yet.
+   * - L11
+     - The new flops stitched far from their neighbours, on another leaf, lengthen and unbalance a chain and may break shift hold.
+     - moderate
+     - Stitch each new register beside the base register that it sits next to, and time shift hold at FF.
+     - Scan shift of every chain on the ECO netlist: not run yet.
+   * - L12
+     - The 118-cell estimate leaves out load enables, buffers, hold cells and the second compare, and may come to 160 to 230 cells against 150.
+     - serious
+     - Count from a trial ECO, item by item, and keep a reserve.
+     - Trial ECO with a count of added, moved, resized and removed cells: not run yet.
+   * - L13
+     - Taking the whole fan-in cones of the loop's registers from a new netlist replaces most of the merger and its timing closure.
+     - serious
+     - Patch only at the changed nets: the new registers, their decode and read path, the second sum and compare, and the gate that forms ``gap_closed``. Sweep only cells that the patch left without loads.
+     - List of changed cones (eco/cones.txt) and the trial ECO's cell list: not run yet.
+   * - L14
+     - A proof against the changed RTL alone shares any fault of the patch.
+     - moderate
+     - Also prove the ECO netlist with ``MIN_SPACE_SOLDER`` tied to ``MIN_SPACE`` equal to the base netlist.
+     - Not run yet.
+   * - L15
+     - The test list has no mid-traffic reset, no write in flight, no decode isolation and no limit near the top of the 19-bit range.
+     - moderate
+     - Add those cases.
+     - Not written yet.
+   * - L16
+     - The plan does not list the changed revision's views and project scripts.
+     - moderate
+     - The hand-off lists every view of both revisions at both levels, and make builds them.
+     - Not done yet.
+   * - L17
+     - Bits 31:10 of 0x103 are not specified.
+     - minor
+     - Writes to them are ignored and they read 0, as for ``MIN_SPACE``.
+     - A write of all ones and read-back: not written yet.
+   * - L18
+     - ECO routing into the crowded merger area with every base cell locked may detour the loop.
+     - minor
+     - Allow a counted number of base cells to move if the router fails.
+     - Router violations and loop slack of the trial ECO: not run yet.
