@@ -53,6 +53,7 @@ help:
 	@echo "make STAGE LEVEL=ebe_lane|ebe_top   STAGE: synth floorplan place cts route final views early"
 	@echo "make equivalence LEVEL=...   the level's last netlist against its RTL"
 	@echo "make reset-check   four-state simulation of both levels' reset"
+	@echo "make cycle-check-demo  one added bias stage must stop every lane run at a cycle mismatch"
 	@echo "NUM_CORES=$(NUM_CORES) threads for one level at a time"
 
 # Checks that every landing must pass
@@ -75,6 +76,12 @@ signoff:
 	  echo "== $$step"; $$step || failed="$$failed; $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed$$failed"; exit 1; fi; echo "signoff: every step passed"
+
+# The lane bench's cycle compare, shown to fail on an RTL copy with one
+# more pipeline stage
+.PHONY: cycle-check-demo
+cycle-check-demo:
+	scripts/cycle_check_demo.sh
 
 # Four-state simulation of the reset at both levels
 reset-check:
@@ -111,6 +118,24 @@ flat-timing:
 # Static drop of each rail: the lane's own share, the top's, and their sum
 ir-split:
 	$(PYTHON) scripts/ir_split.py --lane build/signoff/ebe_lane/report.json --top build/signoff/ebe_top/report.json
+
+# The top's drop with the lane's supply straps cut into SUPPLY_PIECES pieces
+# (16 in the hand-off views), to show that the figure has converged. It
+# reads the lane's whole sign-off run, as the top's own does.
+SUPPLY_PIECES ?= 32
+PIECES_DIR = build/ir_pieces/$(SUPPLY_PIECES)
+.PHONY: ir-pieces pieces
+ir-pieces:
+	$(MAKE) --no-print-directory lane-pieces SUPPLY_PIECES=$(SUPPLY_PIECES)
+	$(SIGNOFF_EXE) run signoff/ebe_top.toml -D lane_views=$(PIECES_DIR)/views --only ir -j $(NUM_CORES) \
+	  --out $(PIECES_DIR)/signoff
+
+pieces:
+	rm -rf $(PIECES_DIR) && mkdir -p $(PIECES_DIR)/views $(PIECES_DIR)/work
+	cp $(ABSTRACT)/* $(PIECES_DIR)/views/
+	export SUPPLY_PIECES=$(SUPPLY_PIECES); \
+	$(call run_views,$(ORFS_RESULTS)/6_final.odb,$(BUILD)/final/$(LEVEL).spef,$(PIECES_DIR)/views,$(PIECES_DIR)/work)
+	grep -c RECT $(PIECES_DIR)/views/$(LEVEL).lef
 
 # Shorthands for each level
 lane-%: FORCE
@@ -261,7 +286,7 @@ LANE_LEF := $(LANE_ABSTRACT)/ebe_lane.lef
 LANE_SLOW_LIB := $(LANE_ABSTRACT)/ebe_lane_ss.lib
 LANE_FAST_LIB := $(LANE_ABSTRACT)/ebe_lane_ff.lib
 LANE_GDS := $(LANE_ABSTRACT)/ebe_lane.gds
-FLOW_FILES += $(LANE_LEF) $(LANE_SLOW_LIB) $(LANE_FAST_LIB)
+FLOW_FILES += $(LANE_LEF) $(LANE_SLOW_LIB) $(LANE_FAST_LIB) $(LANE_ABSTRACT)/ebe_lane_ss_insertion.txt $(LANE_ABSTRACT)/ebe_lane_ff_insertion.txt
 CHECK_LEFS += $(LANE_LEF)
 TIMING_LIBS += $(LANE_SLOW_LIB)
 TIMING_LIBS_FF += $(LANE_FAST_LIB)

@@ -27,6 +27,31 @@ set ::clock_tree_built 1
 read_sdc $views_sdc
 set_propagated_clock [all_clocks]
 
+# Report the registers' clock insertion behind the clk pin
+# The top matches its own registers to this figure. It is the mean over
+# every register of the rising clk arrival, midway between early and late.
+set total 0.0
+set count 0
+foreach cell [all_registers -cells] {
+  if {![regexp {^(SDF|DFF)} [get_property $cell ref_name]]} {
+    continue
+  }
+  with_output_to_variable text [list report_arrival -digits 3 [get_pins [get_full_name $cell]/CLK]]
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "write_views: no rising clk arrival at [get_full_name $cell]/CLK"
+  }
+  set total [expr {$total + ($early + $late) / 2.0}]
+  incr count
+}
+if {$count == 0} {
+  error "write_views: no registers found"
+}
+set insertion [open [file join $::env(VIEWS) ${design}_${corner}_insertion.txt] w]
+puts $insertion "# Mean clk insertion of $count registers behind the clk pin at $corner (ps)"
+puts $insertion [format "%.2f" [expr {$total / $count}]]
+close $insertion
+puts [format "write_views: %d registers, mean insertion %.2f ps" $count [expr {$total / $count}]]
+
 # Write the timing view, and the abstract once
 write_timing_model -library_name ${design}_$corner -cell_name $design \
   [file join $::env(VIEWS) ${design}_$corner.lib]
@@ -39,7 +64,7 @@ if {$corner eq "ss"} {
   # each pin shape. With whole straps all of the lane's current entered at
   # its middle column, and the top read 6% of drop there. The pieces
   # together cover the same metal.
-  set pieces 16
+  set pieces [expr {[info exists ::env(SUPPLY_PIECES)] ? $::env(SUPPLY_PIECES) : 16}]
   set source [open $lef]
   set lines [split [read $source] \n]
   close $source

@@ -17,5 +17,6 @@ export TOP_FLOW_SDC = $(SDC_FILE)
 # and the top's estimated wires are replaced by extracted ones.
 export HOLD_SLACK_MARGIN = 10
 
-# The lane's slow timing view, for its registers' insertion delay
-export TOP_LANE_SLOW_LIB = $(LANE_SLOW_LIB)
+# The lane's registers' insertion behind its clk pin, at each corner
+export TOP_LANE_SLOW_INSERTION = $(LANE_ABSTRACT)/ebe_lane_ss_insertion.txt
+export TOP_LANE_FAST_INSERTION = $(LANE_ABSTRACT)/ebe_lane_ff_insertion.txt

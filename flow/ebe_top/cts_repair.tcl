@@ -2,7 +2,7 @@
 
 # The flow sources this hook inside a procedure, and the procedures below
 # share these variables.
-global block row_height lane_insertion
+global block row_height
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -24,17 +24,20 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 source /opt/signoff/sdc.tcl
 
-# Lane registers' insertion delay behind the lane's clk pin at SS
-# The lane's timing view gives its slowest register's path as
-# max_clock_tree_path. The lane's tree holds its registers within 30 ps, so
-# their mean is taken as 15 ps less.
-set view [read [open $::env(TOP_LANE_SLOW_LIB)]]
-if {![regexp {timing_type\s*:\s*max_clock_tree_path;\s*cell_rise\([^)]*\)\s*\{\s*values\("([0-9.]+)} $view -> slowest]} {
-  utl::error FLW 7141 "No max_clock_tree_path in $::env(TOP_LANE_SLOW_LIB)."
+# Lane registers' insertion behind the lane's clk pin, at each corner
+# The lane's views come with the mean arrival of its registers behind its
+# clk pin, from the routed lane with its own parasitics.
+set ::lane_insertion {}
+foreach corner {slow fast} {
+  set source [open $::env(TOP_LANE_[string toupper $corner]_INSERTION)]
+  set lines [lsearch -all -inline -not -regexp [split [read $source] \n] {^\s*(#|$)}]
+  close $source
+  if {[llength $lines] != 1 || ![string is double -strict [lindex $lines 0]]} {
+    utl::error FLW 7141 "No insertion figure in $::env(TOP_LANE_[string toupper $corner]_INSERTION)."
+  }
+  dict set ::lane_insertion $corner [lindex $lines 0]
+  utl::info FLW 7142 [format "Lane registers clock %.1f ps after the lane's clk pin at %s." [lindex $lines 0] $corner]
 }
-set lane_insertion [expr {$slowest - 15.0}]
-set ::lane_insertion $lane_insertion
-utl::info FLW 7142 [format "Lane registers clock %.1f ps after the lane's clk pin at SS." $lane_insertion]
 
 # Registers under a clock net, through buffers, inverters and clock gates
 proc tree_registers {net} {
@@ -98,30 +101,72 @@ proc insert_before {name buffer_name} {
   return $buffer
 }
 
-# Add buffers in front of an instance while a gap stays over 8 ps, then size
-# the last one to leave the smallest gap
+# Take out a buffer that insert_before put in
+proc remove_before {name buffer_name} {
+  upvar #0 block block
+  set inst [$block findInst $name]
+  set buffer [$block findInst $buffer_name]
+  set input [[$buffer findITerm A] getNet]
+  set net [[$buffer findITerm Y] getNet]
+  [$inst findITerm A] disconnect
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+  [$inst findITerm A] connect $input
+}
+
+# Largest gap at either corner (ps)
+proc worst_gap {gap_script} {
+  tcl::mathfunc::max {*}[lmap gap [uplevel #0 $gap_script] { expr {abs($gap)} }]
+}
+
+# Give an instance the size that leaves the smallest gap
+proc best_size {gap_script name sizes} {
+  upvar #0 block block
+  set inst [$block findInst $name]
+  set best {}
+  foreach size $sizes {
+    $inst swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_L]
+    estimate_parasitics -placement
+    set miss [worst_gap $gap_script]
+    if {![llength $best] || $miss < [lindex $best 0]} {
+      set best [list $miss $size]
+    }
+  }
+  $inst swapMaster [[ord::get_db] findMaster [lindex $best 1]_ASAP7_75t_L]
+  estimate_parasitics -placement
+  return [lindex $best 0]
+}
+
+# Add buffers in front of an instance while its gap stays over 5 ps at both
+# corners, then keep or drop the last one and size it and the instance to
+# leave the smallest gap at either
+# The script gives the gap at the slow and the fast corner. A buffer's
+# delay is 10 to 20 ps, so the instance's own size makes the fine step.
 proc close_gap {gap_script name prefix} {
+  upvar #0 block block
+  set first $name
   set count 0
-  set gap [uplevel #0 $gap_script]
-  while {$gap > 8.0 && $count < 40} {
+  set gaps [uplevel #0 $gap_script]
+  while {[tcl::mathfunc::min {*}$gaps] > 5.0 && $count < 40} {
+    set before [worst_gap $gap_script]
     incr count
-    set buffer [insert_before $name ${prefix}_$count]
+    insert_before $name ${prefix}_$count
     set name ${prefix}_$count
     estimate_parasitics -placement
-    set gap [uplevel #0 $gap_script]
+    set gaps [uplevel #0 $gap_script]
   }
   if {$count} {
-    set best {}
-    foreach size {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f} {
-      $buffer swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_L]
+    set miss [best_size $gap_script $name {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f}]
+    if {$miss > $before} {
+      set name [expr {$count > 1 ? "${prefix}_[expr {$count - 1}]" : $first}]
+      remove_before $name ${prefix}_$count
+      incr count -1
       estimate_parasitics -placement
-      set miss [expr {abs([uplevel #0 $gap_script])}]
-      if {![llength $best] || $miss < [lindex $best 0]} {
-        set best [list $miss $size]
-      }
     }
-    $buffer swapMaster [[ord::get_db] findMaster [lindex $best 1]_ASAP7_75t_L]
-    estimate_parasitics -placement
+  }
+  set driver [[$block findInst $first] getMaster]
+  if {[regexp {^BUFx(12f|16f|24)_} [$driver getName]]} {
+    best_size $gap_script $first {BUFx12f BUFx16f BUFx24}
   }
   return [list $count [uplevel #0 $gap_script]]
 }
@@ -147,11 +192,26 @@ for {set column 0} {$column < $columns} {incr column} {
   utl::info FLW 7143 "Column $column has [llength $gated] gated and [llength $flops] ungated registers."
 }
 
+# Gap at both corners between two groups of registers (ps)
+proc gated_gap {column} {
+  lmap corner {slow fast} {
+    expr {[sample_mean [lindex $::gated $column] $corner] - [sample_mean [lindex $::ungated $column] $corner]}
+  }
+}
+
+# Gap at both corners from a column's registers to its lanes' registers (ps)
+proc lane_gap {column} {
+  lmap corner {slow fast} {
+    expr {[lane_pin_arrival $column $corner] + [dict get $::lane_insertion $corner]
+          - [sample_mean [lindex $::all $column] $corner]}
+  }
+}
+
 # Delay each column's ungated registers to clock with its gated ones
 for {set column 0} {$column < $columns} {incr column} {
-  lassign [close_gap [list expr "\[sample_mean \[lindex \$::gated $column\] slow\] - \[sample_mean \[lindex \$::ungated $column\] slow\]"] \
-    clk_flops_driver_$column clk_flops_delay_$column] count gap
-  utl::info FLW 7144 [format "Column %d: %d buffers delay the ungated registers, %.1f ps behind the gated ones." $column $count $gap]
+  lassign [close_gap [list gated_gap $column] clk_flops_driver_$column clk_flops_delay_$column] count gaps
+  utl::info FLW 7144 [format "Column %d: %d buffers delay the ungated registers, %.1f ps (slow) and %.1f ps (fast) behind the gated ones." \
+    $column $count {*}$gaps]
 }
 
 # Match each column's registers to the lanes' registers across from them
@@ -160,10 +220,8 @@ for {set column 0} {$column < $columns} {incr column} {
 # A column that is early gets buffers in front of its driver, and one that
 # is late gets them in front of its lanes' clk pins.
 for {set column 0} {$column < $columns} {incr column} {
-  set target "\[lane_pin_arrival $column slow\] + \$::lane_insertion"
-  set mean "\[sample_mean \[lindex \$::all $column\] slow\]"
-  lassign [close_gap [list expr "$target - $mean"] clk_column_driver_$column clk_column_delay_$column] count gap
-  if {!$count && $gap < -8.0} {
+  lassign [close_gap [list lane_gap $column] clk_column_driver_$column clk_column_delay_$column] count gaps
+  if {!$count && [tcl::mathfunc::max {*}$gaps] < -5.0} {
     set tap_net [$block findNet clk_tap_${column}_net]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L] clk_lane_delay_$column]
     lassign [[$block findInst clk_tap_$column] getLocation] x y
@@ -178,22 +236,22 @@ for {set column 0} {$column < $columns} {incr column} {
       $pin connect $net
     }
     estimate_parasitics -placement
-    lassign [close_gap [list expr "$mean - ($target)"] clk_lane_delay_$column clk_lane_delay_${column}] count gap
+    lassign [close_gap [list apply {{column} { lmap gap [lane_gap $column] { expr {-$gap} } }} $column] \
+      clk_lane_delay_$column clk_lane_delay_${column}] count gaps
     incr count
-    set gap [expr {-$gap}]
+    set gaps [lmap gap $gaps { expr {-$gap} }]
   }
-  utl::info FLW 7145 [format "Column %d: %d delay buffers, registers %.1f ps before the lanes' registers." $column $count $gap]
+  utl::info FLW 7145 [format "Column %d: %d delay buffers, registers %.1f ps (slow) and %.1f ps (fast) before the lanes' registers." \
+    $column $count {*}$gaps]
 }
 set_dont_touch [get_cells {clk_column_driver_* clk_flops_driver_* clk_*_delay_*}]
 
 # Report each column's tap, registers and lanes at both corners
 foreach corner {slow fast} {
   for {set column 0} {$column < $columns} {incr column} {
-    set lane_pin [lindex $::column_lane_pins $column 0]
-    set pin [rise_arrival [get_pins [[$lane_pin getInst] getName]/clk] $corner]
-    utl::info FLW 7146 [format "%s column %d: lane clk pins %.1f ps, column registers %.1f ps, lanes' registers about %.1f ps." \
-      $corner $column $pin [sample_mean [lindex $::all $column] $corner] \
-      [expr {$pin + ($corner eq "slow" ? $lane_insertion : 0)}]]
+    set pin [lane_pin_arrival $column $corner]
+    utl::info FLW 7146 [format "%s column %d: lane clk pins %.1f ps, column registers %.1f ps, lanes' registers %.1f ps." \
+      $corner $column $pin [sample_mean [lindex $::all $column] $corner] [expr {$pin + [dict get $::lane_insertion $corner]}]]
   }
 }
 
