@@ -10,3 +10,10 @@
 set_global_routing_layer_adjustment M2 0.10
 set_global_routing_layer_adjustment M4 0.05
 set_global_routing_layer_adjustment M6 0.10
+
+# Route the clock trees' inner nets on M5 to M7
+# The clock gates of a column's lane FIFO stand together in the spine, and
+# their subtrees' inner nets crossed its M4 beside them, which overflowed
+# one M4 edge there by a track. Leaf nets stay on the signal layers, where
+# the registers' pins are.
+set_routing_layers -signal M2-M7 -clock M5-M7
