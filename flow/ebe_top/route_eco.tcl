@@ -1,12 +1,12 @@
 # Top hold ECO on the routed database
 
-# The span_ready ports drive the lanes' pins directly. Their window is
-# narrow: hold at FF wants some 20 ps of delay behind the port, and setup at
-# SS leaves about 26 ps for it. Hold repair before routing works with a
-# 10 ps margin, so it gives these few endpoints up, and they end a few ps
-# short at FF. Here each endpoint that still misses gets a little more
-# delay, judged on the extracted routed layout, and only the nets touched
-# are routed again.
+# Hold repair before routing works on estimated wires. Here each endpoint
+# that still misses the hold target on the extracted routed layout gets a
+# little more delay, and only the nets touched are routed again. It was
+# written for the span_ready pins, whose window was a few ps wide before
+# the lane's span_ready budget took the top's clock derates. With that
+# budget no endpoint misses, and the stage changes nothing.
+
 # The flow sources this inside a procedure, and the procedures below share
 # these settings.
 # The targets hold back a few ps for the difference between this
