@@ -10,6 +10,7 @@ NUM_CORES ?= 8
 BUILD ?= build/$(LEVEL)
 
 FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= /opt/eda/bin/python3
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 SRAM_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
 SRAM_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
@@ -257,6 +258,12 @@ $(eval $(call check,route/slvt.txt,$(BUILD)/route/routed.def scripts/count_slvt.
 $(eval $(call check,final/slvt.txt,$(BUILD)/final/$(LEVEL).def scripts/count_slvt.py,$$(call run_count_slvt,$(BUILD)/final/$(LEVEL).def,$$@)))
 $(eval $(call check,final/routed.png,$(BUILD)/final/$(LEVEL).def scripts/picture.tcl,$$(call run_picture,$(BUILD)/final/$(LEVEL).def,$$@,0.4)))
 $(eval $(call check,final/timing.txt,$(BUILD)/final/$(LEVEL).def $(FUNC_SDC) $(SHIFT_SDC) scripts/routed_timing.tcl,$$(call run_routed_timing,$(BUILD)/final/$(LEVEL).def,$$@)))
+# Routed picture with the SRAMs outlined, 1,000 px wide
+.PHONY: macro-picture
+macro-picture: $(BUILD)/final/$(LEVEL).def
+	$(PYTHON_EXE) scripts/macro_picture.py --gds $(BUILD)/final/$(LEVEL).gds --def $< \
+	  $(foreach lef,$(SRAM_LEFS),--lef $(lef)) --layers $(PLATFORM_DIR)/KLayout/asap7.lyp --out $(BUILD)/final/macros.png
+
 # Router violations, overflow, unrouted nets and routed slack, against signoff/pending
 ROUTE_LOGS := $(BUILD)/orfs/logs/asap7/$(LEVEL)/base
 define run_check_route
