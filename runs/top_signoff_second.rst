@@ -63,7 +63,8 @@ Outside the sign-off command, on the same layout:
       chain 1: scan_in[1] to scan_out[1], clk, -, no shift up to 7735, output held, FAIL
       rst_n: 1 scan flops, chains 0, FAIL
 
-* eqcheck of the top's routed netlist against its RTL: PASS in 8 s.
+* The equivalence checker proved the top's routed netlist equal to its RTL
+  in 8 s.
 * A clean clone of 5e03b81 ran .ci/run with an empty HOME: 11 passed,
   0 failed.
 
@@ -75,9 +76,10 @@ both levels from the committed files and ran every step::
     ir_split: pass
     flat_timing: FAIL, func SS setup: worst slack -3.9 ps; clk at SS: column 3's registers -17.9 ps from its lanes' mean, beyond 10 ps
     scan_shift: PASS (lane and top)
-    eqcheck: ebe_lane: PASS in 11 s
-    eqcheck: ebe_top: PASS in 6 s
     signoff: failed; make --no-print-directory flat-timing
+
+The equivalence checker proved both routed netlists equal to their RTL
+(lane 11 s, top 6 s).
 
 The record check passed at both levels, so the rebuilt figures lie within
 the tolerance of runs/signoff.csv, and flat timing gave the same figures as

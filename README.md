@@ -21,7 +21,7 @@ RTL freeze is declared at commit 8071c66, the last commit that changed rtl/. Fro
 | SLVT share | at most 32% of cells | 0% at both levels | `top_signoff_second` | 2a5ef6f |
 | Static IR drop | lane 0.5%, top 2.5%, 3% in all on each rail | VDD 0.287% + 1.109% = 1.40%, VSS 0.325% + 1.038% = 1.36% (scripts/ir_split.py) | `top_signoff_second` | 2a5ef6f |
 | Size | about 305,000 placed cells, 56 SRAMs | 317,297 cells in the final layouts (8 x 33,939 lane + 45,785 top), 56 SRAMs | `top_signoff_second` | 2a5ef6f |
-| DRC, LVS, equivalence | clean | pass at both levels; eqcheck proves both routed netlists equal to the RTL | `top_signoff_second` | 2a5ef6f |
+| DRC, LVS, equivalence | clean | pass at both levels; the equivalence checker proves both routed netlists equal to the RTL | `top_signoff_second` | 2a5ef6f |
 | Coverage, mutants | 90% of lines and branches; 85% of 30 and 70% of 20 mutants | pass at both levels | `top_signoff_second` | 2a5ef6f |
 | Scan | every chain shifts, none mixes clocks | lane 4 chains, top 32 lane chains, 4 `clk` and 1 `hclk` chains pass on the routed netlists | `top_signoff_second` | 2a5ef6f |
 
@@ -30,7 +30,7 @@ What is closed:
 - Both levels go from RTL to GDS with make, and both whole sign-off runs pass every check.
 - The top's last hold misses at the `span_ready` pins are mended by a scripted ECO on the routed database (flow/ebe_top/route_eco.tcl, record `top_hold_eco`).
 - Scan shift (scripts/scan_shift.py) passes on both routed netlists, and fails on a netlist with a cut chain and a flop on another clock (tests/cases/scan_faults.sed).
-- The four-state reset check, eqcheck of both routed netlists, the top's flow through routing and the IR split run in CI or in `make signoff`.
+- The four-state reset check, the equivalence of both routed netlists, the top's flow through routing and the IR split run in CI or in `make signoff`.
 
 What is open:
 
