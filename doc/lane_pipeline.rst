@@ -107,3 +107,52 @@ Configuration
 -------------
 
 The configuration block holds the bias table in 192 registers of 8 bits, read by the bias unit every cycle, the rule registers and the status counters. It answers each request ``CFG_LATENCY`` = 3 cycles after ``cfg_req`` is seen at the lane port.
+
+Cycle rules
+-----------
+
+The sections above fix the order of the data. The rules below fix the cycle of every transfer at the lane's ports, and the lane bench checks them against the cycle model in every run. Any change to the RTL must keep them, or change this table and the model together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 18 76
+
+   * - Rule
+     - Unit
+     - Rule
+   * - G1
+     - ingress
+     - ``rec_ready`` is registered as "fewer than two records held after this edge". An edge leaves the input register for a one-entry bin write register, and waits only while that register holds a write that a stepper read keeps back. A line end waits for that register as well as for room in the line queue.
+   * - G2
+     - stepper reads
+     - Each side of the merge reads ahead into four entries, and a read issued in one cycle can be used three edges later. The bin is read ahead for every closed line from the cycle after its line end is taken.
+   * - G3
+     - stepper merge
+     - The compare of the two heads is registered one cycle ahead, so both sides need an entry in hand a cycle before a pop. A side whose partner is done pops only from its queue, not from its capture register.
+   * - G4
+     - line boundary
+     - A line starts when its line end is queued, a skid credit is in hand and the previous line's marker has passed the issue, step and write stages (three edges). Its start word issues in that cycle, and the bank's reads start with it.
+   * - G5
+     - crossing skid
+     - The head register is one of the 12 entries, and a credit returns one edge after the re-sort takes an entry.
+   * - G6
+     - collector
+     - A block launches when 8 crossings are held or at the line's end, and two blocks of one pass never launch in neighbouring cycles. A line's end that follows a block launches a cycle later as a trailer. A launch that writes a group takes one of three group-store credits.
+   * - G7
+     - merge stages
+     - Two register stages follow the network, and the pass result is registered once more.
+   * - G8
+     - ring access
+     - Write and read slots alternate every cycle, each moving a pair of crossings. The writer empties a stored group from its top. A read slot goes to a repeat pass first. A reader waits while a stored group holds a write to its pair. Reads return three edges later into a repeat buffer of 3 pairs or a merger buffer of 4 pairs.
+   * - G9
+     - line table
+     - The start condition is registered. A line also needs one of 8 line slots. Entries freed by the merger count one edge late. The oldest failed line is passed again, chosen a cycle after its result.
+   * - G10
+     - reset
+     - The lane registers ``rst_n`` once, and every unit clears at the next edge. The configuration port register is cleared by ``rst_n`` itself, so a request in the first cycle after the reset is answered.
+   * - G11
+     - merger input
+     - The merger's ready is a register that says the output register or the spare entry will be free. The line-end span loads in the first ready cycle after the marker.
+   * - G12
+     - re-sort output
+     - One word a cycle leaves the merger buffer through one output register.

@@ -132,4 +132,4 @@ No run fails on the unchanged RTL. The top bench's two new checks were each seen
 
     ERROR cycle 49: cycle mismatch: rec_ready is 0, the specification has it rise 26 cycles after rst_n
 
-The top's runs pass with the same figures (908, and 375 against 507 for ``alternating``). The cycle model shares the RTL's micro-architecture for gaps G1 to G12, so an error in those rules would be repeated by the model and not found. The specification should give them, or state that they are free, before the model can check them independently. The top's span ports and the boundary cycle of the deadline count are not checked cycle by cycle. The changed bench was run in Verilator only, not in the team's simulator.
+The top's runs pass with the same figures (908, and 375 against 507 for ``alternating``). The cycle model shares the RTL's micro-architecture for gaps G1 to G12, so an error in those rules would be repeated by the model and not found. The Lane pipeline page now states them as the design's cycle rules (section Cycle rules), so a change to the RTL that moves a transfer fails the bench unless the page and the model change with it. That the rules are the intended ones was not checked beyond the rates that the benches bound. The top's span ports and the boundary cycle of the deadline count are not checked cycle by cycle. The changed bench was run in Verilator only, not in the team's simulator.
