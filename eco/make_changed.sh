@@ -30,7 +30,8 @@ for name in model designs; do
   if ! patch -d "$destination" -p1 --dry-run --batch --fuzz=0 < "$patch_file" > "$log" 2>&1 \
       || grep -qi 'offset\|fuzz\|reject' "$log"; then
     cat "$log" >&2
-    echo "changed: FAILED, $patch_file does not apply exactly" >&2
+    rm -rf "${destination:?}"/{rtl,model,tb,tests,designs}
+    echo "changed: FAILED, $patch_file does not apply exactly, and $destination holds no sources now" >&2
     exit 1
   fi
   patch -d "$destination" -p1 --batch --fuzz=0 --no-backup-if-mismatch < "$patch_file" > "$log"
