@@ -25,6 +25,7 @@ faults=(
   "no_reset|lane_config.sv|/min_space_solder <= '0;/d"
   "no_read_back|lane_config.sv|/ADDRESS_MIN_SPACE_SOLDER: read_value/d"
   "bit_9_lost|lane_config.sv|s/min_space_solder <= cfg_wdata\[9:0\]/min_space_solder <= {1'b0, cfg_wdata[8:0]}/"
+  "any_write_clears|lane_config.sv|s/aet_drops_write = write \& (cfg_addr == ADDRESS_AET_DROPS)/aet_drops_write = write/"
 )
 
 build() {

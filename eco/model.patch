@@ -190,7 +190,18 @@
      return case
  
  
-@@ -1162,6 +1167,217 @@
+@@ -1056,6 +1061,10 @@
+     case.wait_lines()
+     read_status(case)
+ 
++    # Rule writes, the solder threshold's among them, leave the counts and sticky bits as they are
++    write_rules(case, 24, 40, 16)
++    read_status(case)
++
+     # Clear the sticky bits one at a time, and the counts
+     case.note(4)
+     case.write(REG_STATUS, 1)
+@@ -1162,6 +1171,217 @@
      return case
  
  
@@ -408,7 +419,7 @@
  LANE_RUNS = [
      ("workload", lane_workload),
      ("backpressure", lane_backpressure),
-@@ -1173,6 +1389,8 @@
+@@ -1173,6 +1393,8 @@
      ("overflow", lane_overflow),
      ("resets", lane_resets),
      ("bands", lane_bands),
@@ -417,7 +428,7 @@
  ]
  
  
-@@ -1255,10 +1473,11 @@
+@@ -1255,10 +1477,11 @@
          case.ahb(True, BROADCAST_WINDOW, address, value & 0xFF)
  
  
@@ -430,7 +441,7 @@
          case.lane_write(lane, REG_MIN_WIDTH, width + 2 * lane)
      case.sync()
      if tiles:
-@@ -1572,9 +1791,9 @@
+@@ -1572,9 +1795,9 @@
      case.note(4)
      case.ahb(True, BROADCAST_WINDOW, REG_MIN_SPACE, 0x2C5)
      case.ahb(True, BROADCAST_WINDOW, 0x47, 0x81)
@@ -442,7 +453,7 @@
              case.lane_read(lane, word)
      case.sync()
  
-@@ -1758,6 +1977,7 @@
+@@ -1758,6 +1981,7 @@
      case.note(2)
      broadcast_bias(case, random_bias(rng, -64, 64))
      case.ahb(True, BROADCAST_WINDOW, REG_MIN_SPACE, 16)
@@ -450,7 +461,7 @@
      case.ahb(True, BROADCAST_WINDOW, REG_MIN_WIDTH, 8)
      case.sync()
      stalled = [lane for lane in range(lanes) if lane % 3 == 0]
-@@ -1897,6 +2117,192 @@
+@@ -1897,6 +2121,192 @@
      return case
  
  
@@ -643,7 +654,7 @@
  TOP_RUNS = [
      ("workload", top_workload),
      ("backpressure", top_backpressure),
-@@ -1908,6 +2314,7 @@
+@@ -1908,6 +2318,7 @@
      ("resets", top_resets),
      ("bands", top_bands),
      ("deadline", top_deadline),
