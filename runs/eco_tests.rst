@@ -35,7 +35,7 @@ The lane's workload runs with ``MIN_SPACE`` 24 and ``MIN_SPACE_SOLDER`` 40 and p
 Results
 -------
 
-``eco/run_tests.sh`` builds ``build/eco_tests/tree`` and runs the sign-off command there (``signoff run signoff/ebe_lane.toml --only bench -j 4 --out ../bench_lane``, the same for the top, and ``--only mutants`` for the lane). The top's mutants were run by hand in the same copy with ``--only mutants -j 4 --out ../mutants_top``::
+``eco/run_tests.sh`` builds ``build/eco_tests/tree`` and runs the sign-off command there (``signoff run signoff/ebe_lane.toml --only bench -j 4 --out ../bench_lane``, the same for the top, and ``--only mutants`` for the lane). The top's mutant check ran in the same copy with ``--only mutants -j 4 --out ../mutants_top``::
 
     lane: PASS  bench        15 of 15 items passed, 12 s
       figures: bench_crossings_per_kcycle=924 bench_cycles=14152 bench_alternating_crossings_per_kcycle=530 bench_handoff_crossings_per_kcycle=759
