@@ -142,7 +142,25 @@ Power
 
 The block has one supply, on the nets ``VDD`` and ``VSS``. The top's grid ends in M8 and M9 straps over the whole die, and you feed it from bumps, one grid for each rail at a 50 um pitch, landing on the M9 straps.
 
-The 3% static drop allowed on each rail is shared between the levels. The top is analysed to 2.5%, with each bump taken as source points on the M9 straps under a 16 um pad, and each lane to 0.5% from its own M6 supply pins. If your bumps are sparser or land elsewhere, the top's figure no longer holds and you must analyse the drop again. For the analysis each 256x64 SRAM takes 4 mW and each 256x32 SRAM 2.5 mW, and each lane its own sign-off run's power. The analysis feeds a lane's current in at the centre of each of its supply pin shapes, so the lane's LEF gives each M6 strap as 16 pieces that together cover the strap. Keep them so if you analyse the drop yourself with the same tool. The power and drop figures are set by the sign-off runs recorded in runs/.
+The 3% static drop allowed on each rail is shared between the levels. The top is analysed to 2.5%, with each bump taken as source points on the M9 straps under a 16 um pad, and each lane to 0.5% from its own M6 supply pins. If your bumps are sparser or land elsewhere, the top's figure no longer holds and you must analyse the drop again. For the analysis each 256x64 SRAM takes 4 mW and each 256x32 SRAM 2.5 mW, and each lane its own sign-off run's power. The analysis feeds a lane's current in at the centre of each of its supply pin shapes, so the lane's LEF gives each M6 strap as 16 pieces that together cover the strap. Keep them so if you analyse the drop yourself with the same tool. The top's figure depends on that cut as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane supply pins in the LEF
+     - Top's worst drop, VDD and VSS
+     - Worst point
+   * - Whole M6 straps
+     - 6.1% (layout of 2a5ef6f)
+     - the straps' midpoints
+   * - 16 pieces (the hand-off views)
+     - 1.03% and 1.07%
+     - the top's clock buffers in the spine
+   * - 32 pieces
+     - 1.01% and 0.97%
+     - the top's clock buffers in the spine
+
+From 16 pieces on, the worst point lies in the top's own cells, so the figure no longer depends on the cut (run records ``top_drop_pieces`` and ``top_signoff_third``). The power and drop figures are set by the sign-off runs recorded in runs/.
 
 Scan
 ----
@@ -173,7 +191,7 @@ Known limits
 * A head that holds ``span_ready`` low long enough fills its lane's FIFO, and the shared stream then stops for every head until it resumes.
 * Edges beyond the line and bin limits are dropped and counted, not recovered.
 * Only static drop is analysed. Dynamic drop and current density are not.
-* The ``span_ready`` inputs have a narrow window at the lane pins, because the lane's ready signal enables its span registers. The block meets their budget with +2.75 ps of setup and +0.37 ps of hold to spare, so keep ``span_ready`` within the stated budget exactly.
+* The ``span_ready`` inputs enable about 100 span registers behind each lane pin, so their window is the narrowest of the block's ports. The block meets their budget with at least +11.8 ps of setup and +10.9 ps of hold to spare in its own sign-off, and +10.5 ps and +17.3 ps read flat with the lanes (``top_signoff_third``, ``top_column_clock``).
 * ``LANES`` is fixed by synthesis. A different count needs a new top.
 * In the changed revision, software that writes only ``MIN_SPACE`` gets a different result for the solder-mask class than the base revision gives. Write ``MIN_SPACE_SOLDER`` to the same value to keep the base behaviour.
 * Whether each revision has signed off at each level is recorded in runs/.

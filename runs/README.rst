@@ -317,3 +317,111 @@ overflow of a few trial global routes of the placed top.
      -
      -
      - 149,642 endpoints
+   * - ``span_ready_window``, lane with span_ready at 380 and -25 ps
+     - lane
+     - routed, routed check FAIL (FF hold)
+     - +22.0
+     - 0
+     - -2.9 at FF
+     - 0
+     - 0
+     - 33,601 cells
+   * - ``span_ready_window``, lane with span_ready at 380 and -20 ps
+     - lane
+     - routed, routed check pass; drop check FAIL (0.54%)
+     - +22.0
+     - 0
+     - +2.1 at FF
+     - 0
+     - 0
+     -
+   * - ``top_overflow``, inner clock nets on M5 to M7
+     - top
+     - routed, routed check pass
+     - +18.1
+     - 0
+     - +6.4 at FF
+     - 1 track
+     - 0
+     - no ECO buffer
+   * - ``top_overflow``, M6 keeps back 5%
+     - top
+     - global route
+     -
+     -
+     -
+     - 1 track
+     -
+     - reverted
+   * - ``top_overflow``, M4 keeps back nothing
+     - top
+     - routed
+     - +18.1
+     - 0
+     - +6.4 at FF
+     - 1 track
+     - 0
+     - reverted
+   * - ``top_signoff_third``, lane, M5 pitch 1.35 um, whole sign-off run
+     - lane
+     - routed, sign-off PASS (28 checks)
+     - +10.1
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 33,725 cells, die 14,361 um2, drop 0.19%
+   * - ``top_signoff_third``, whole sign-off run
+     - top
+     - routed, sign-off PASS (29 checks)
+     - +11.8
+     - 0
+     - +6.9 at FF
+     - 2 tracks
+     - 0
+     - 45,569 cells, die 144,768 um2, drop 1.07% VSS
+   * - ``top_column_clock``, top and lanes flat
+     - top and lanes
+     - routed, flat timing pass
+     - +9.6
+     - 0
+     - +6.9 at FF
+     -
+     -
+     - columns within 6 ps of their lanes
+   * - ``top_drop_pieces``, lane straps in 32 pieces
+     - top
+     - routed, drop check alone
+     -
+     -
+     -
+     -
+     -
+     - drop 1.005% VDD, 0.971% VSS
+   * - ``cycle_exact_check``, ``lane_mutants``
+     - lane and top
+     - RTL benches with the cycle compare, mutants
+     -
+     -
+     -
+     -
+     -
+     - 30 of 30 and 19 of 20 mutants caught
+   * - ``lane_eco_trial``, late change on a copy of the routed lane
+     - lane
+     - routed, trial
+     - -844.2
+     - -9,460
+     - +7.0 at FF
+     -
+     - 0
+     - 149 cells added, 0 moved
+   * - ``eco_tests``, changed revision's benches and mutants
+     - lane and top
+     - RTL benches of the changed revision
+     -
+     -
+     -
+     -
+     -
+     - every run passes
