@@ -165,77 +165,77 @@ The Specification's Late change section and the ECO plan (eco/plan.rst) were giv
      - A select of the limit ahead of the compare puts the class bit, with 19 select loads and a buffer or two, in series with the compare. It settles 40 to 70 ps after ``space_limit`` and costs more than the 60 ps kept in the loop.
      - serious
      - The class bit selects the result of two parallel compares (``x < solder_limit`` and ``x < space_limit``), so it drives one gate in the loop.
-     - The changed RTL (eco/rtl.patch). Loop slack of the ECO database at SS with extraction, beside the base figure: not run yet.
+     - The changed RTL (eco/rtl.patch). The trial ECO on a copy of the routed lane (``lane_eco_trial``) misses the loop into ``in_ready`` by 66 ps at SS, mostly on the span end's added load and a weak select gate. Open.
    * - L2
      - New flops on frozen clock leaves load them more, so the leaves' slew and delay rise, and the loop's launch moves.
      - moderate
      - Spread the new flops over leaves with spare load, check each leaf against the limits, and time the whole lane after the ECO.
-     - Sign-off of the ECO lane, every mode and corner: not run yet.
+     - Trial ECO: the rule gate's leaf went from 20 to 30 sinks and four merger leaves to 19 to 29, under the base's largest leaf of 55. The whole lane was timed after it. Slew against the limits was not checked. Open with the ECO.
    * - L3
      - The Specification names a 10-bit threshold select ahead of the compare, which would put an adder in the loop. The plan builds two sums instead.
      - moderate
      - The Specification is to describe the built structure and its measured cell count and slack.
-     - Not done yet.
+     - The Specification's Late change section now describes the two sums, the compare of each and the select after them.
    * - L4
      - The plan uses ``in_data[19]`` without naming it as class bit 0.
      - moderate
      - The Lane pipeline page gives the merger's crossing word with ``class`` in bits 20:19, so bit 19 is class bit 0. Only the opening crossing's class selects the threshold, as the Specification states.
-     - Mixed-class gaps in both orders in the changed revision's cases: not written yet.
+     - The Lane pipeline page gives ``class`` in bits 20:19 of the merger's crossing word. The ``solder`` lane run has gaps at each threshold for opening classes 0 to 3 behind held spans of every class, and swapped thresholds (``eco_tests``). Passes.
    * - L5
      - A threshold written while lines are in flight is read when each span closes, so one line can use both values. The plan claims a line-boundary rule that the design does not keep.
      - serious
      - The Interface page's rule for ``MIN_SPACE`` applies: a line in flight may use either value for each of its crossings, and the model accepts either. The plan's sentence is to be corrected.
-     - A write stepped across a line boundary with both classes closing, against the model: not written yet.
+     - The plan now follows the Interface page's rule. The ``solder`` lane run writes both thresholds while a line is in flight, against the model's in-flight check (``eco_tests``). Passes.
    * - L6
      - Software that writes both thresholds in two accesses runs lines in between with unequal thresholds, and base software that writes only ``MIN_SPACE`` sees different spans for the solder-mask class.
      - moderate
      - Kept as the Specification states it: write both between frames to keep the base behaviour. The Integration notes say so.
-     - Equal thresholds against the base revision's spans: not run yet.
+     - The ``equal`` lane run gives the base revision's spans in the same cycles, and the base lane passes it too (``eco_tests``). Passes.
    * - L7
      - Broadcast and lane-window writes of 0x103 in either order, and read-back through the frozen top.
      - moderate
      - Check the top's forwarding of word 0x103 in its RTL and in a top run with the ECO lanes.
-     - Not run yet.
+     - The top ``solder`` run writes 0x103 by lane windows, by broadcast and by a window over the broadcast, and reads it back in all eight windows, on the base top RTL with the changed lanes (``eco_tests``). Passes. Not run on the top's routed netlist.
    * - L8
      - The rule registers are told apart by ``cfg_addr[0]`` alone, so a write to 0x103 loads ``MIN_WIDTH``, and a new register on the shared rule gate with no load enable of its own takes every rule write.
      - serious
      - A full address compare for each rule register's load and for the read multiplexer.
-     - The changed RTL. Writes of 0x100, 0x101, 0x102 and 0x103 in turn with read-back after each: not written yet.
+     - The changed RTL. The lane and top ``solder`` runs write 0x100 to 0x103 in turn with read-back after each (``eco_tests``). Passes.
    * - L9
      - A synchronous reset of flops behind a gate that opens only on writes never reaches them.
      - moderate
      - The rule gate's enable already includes the reset (``rule_write | rst``), and the new register takes the core reset with the other rule registers, as the Interface page gives for them.
-     - Four-state reset check of the changed lane, and accesses in the first cycle after each reset: not run yet.
+     - The lane ``solder`` run resets in mid-traffic with both thresholds set and reads 0x103 in the first cycle after. A four-state reset of the changed lane's RTL was simulated once outside the project's scripts. The project's reset check has not been run on the changed revision.
    * - L10
      - ``solder_limit`` without a reset, or with another reset than the ECO's flops, breaks equivalence or gives X after reset.
      - minor
      - ``solder_limit`` resets like ``space_limit``.
-     - The changed RTL, and equivalence of the ECO: not run yet.
+     - The changed RTL. Equivalence of the ECO netlist: not run yet.
    * - L11
      - The new flops stitched far from their neighbours, on another leaf, lengthen and unbalance a chain and may break shift hold.
      - moderate
      - Stitch each new register beside the base register that it sits next to, and time shift hold at FF.
-     - Scan shift of every chain on the ECO netlist: not run yet.
+     - Trial ECO: each new flop is stitched after its twin in the same chain (chains of 1,934 became 1,934, 1,938, 1,959 and 1,934), and shift hold at FF is +7.0 ps. Scan shift of the ECO netlist: not run yet.
    * - L12
      - The 118-cell estimate leaves out load enables, buffers, hold cells and the second compare, and may come to 160 to 230 cells against 150.
      - serious
      - Count from a trial ECO, item by item, and keep a reserve.
-     - Trial ECO with a count of added, moved, resized and removed cells: not run yet.
+     - Trial ECO: 149 cells added, 0 moved, 7 removed, item by item in the plan, but it misses setup. Open.
    * - L13
      - Taking the whole fan-in cones of the loop's registers from a new netlist replaces most of the merger and its timing closure.
      - serious
      - Patch only at the changed nets: the new registers, their decode and read path, the second sum and compare, and the gate that forms ``gap_closed``. Sweep only cells that the patch left without loads.
-     - List of changed cones (eco/cones.txt) and the trial ECO's cell list: not run yet.
+     - Trial ECO: the patch is made at the nets, traced by register name and by function, and every base cell keeps its place (``lane_eco_trial``).
    * - L14
      - A proof against the changed RTL alone shares any fault of the patch.
      - moderate
      - Also prove the ECO netlist with ``MIN_SPACE_SOLDER`` tied to ``MIN_SPACE`` equal to the base netlist.
-     - Not run yet.
+     - eco/equal_thresholds.sh proves the changed merger equal to the base merger with equal thresholds, by induction. The ECO netlist's proof against the base netlist: not run yet.
    * - L15
      - The test list has no mid-traffic reset, no write in flight, no decode isolation and no limit near the top of the 19-bit range.
      - moderate
      - Add those cases.
-     - Not written yet.
+     - The ``solder`` runs at both levels hold each of these cases (``eco_tests``). Passes.
    * - L16
      - The plan does not list the changed revision's views and project scripts.
      - moderate
@@ -245,9 +245,9 @@ The Specification's Late change section and the ECO plan (eco/plan.rst) were giv
      - Bits 31:10 of 0x103 are not specified.
      - minor
      - Writes to them are ignored and they read 0, as for ``MIN_SPACE``.
-     - A write of all ones and read-back: not written yet.
+     - The lane and top ``solder`` runs write all ones into 0x103 and read 0x3ff (``eco_tests``). Passes.
    * - L18
      - ECO routing into the crowded merger area with every base cell locked may detour the loop.
      - minor
      - Allow a counted number of base cells to move if the router fails.
-     - Router violations and loop slack of the trial ECO: not run yet.
+     - Trial ECO: the router ended with no violation, every base cell locked. The loop misses timing, so the fallback is still open.

@@ -8,14 +8,13 @@ Logic change
 
 The base merger adds ``MIN_SPACE`` to the span's end when the span closes, and keeps the sum in ``space_limit`` (19 bits). When the next crossing opens a span while the closed span is held, the loop compares the crossing's x with ``space_limit``, and the result (``gap_closed``) decides whether the held span is reopened, emitted or dropped, and sets ``in_ready``.
 
-The threshold now depends on the class of the crossing that opens, which is not known when the span closes. The changed merger therefore keeps a second sum, ``solder_limit`` (19 bits), of the span's end and ``MIN_SPACE_SOLDER``, loaded in the same cycle as ``space_limit``. The loop selects one of the two sums by ``in_data[19]`` (class bit 0 of the word being taken) ahead of the existing compare:
+The threshold now depends on the class of the crossing that opens, which is not known when the span closes. The changed merger therefore keeps a second sum, ``solder_limit`` (19 bits), of the span's end and ``MIN_SPACE_SOLDER``, loaded and reset with ``space_limit``. The crossing's ``x`` is compared with both sums, and class bit 0 of the word being taken (``in_data[19]``, the ``class`` field in bits 20:19 of the merger's crossing word on the Lane pipeline page) selects the result:
 
 .. code-block:: systemverilog
 
-   assign gap_limit = crossing_class[0] ? solder_limit : space_limit;
-   assign gap_closed = held & ({1'b0, x} < gap_limit);
+   assign gap_closed = held & (crossing_class[0] ? below_solder : below_space);
 
-The select's inputs all come from flops (``in_data`` is the re-sort's output register), so the loop gains one 2:1 mux level (about 15 ps at SS) against the 60 ps kept.
+The class bit then drives one gate in the loop and has most of the cycle to arrive. A select of the limit ahead of the compare would have put the bit, with 19 select loads, in series with the compare (review finding L1).
 
 Configuration change
 --------------------
@@ -27,37 +26,41 @@ Configuration change
 * Read-back: ``ADDRESS_MIN_SPACE_SOLDER`` joins the read multiplexer.
 * The register is routed to the merger as a new 10-bit port ``min_space_solder``.
 
-Register writes in flight follow the Interface page's rule for ``MIN_SPACE``: a line whose line-end record reaches the lane after the write completes uses the new value.
+A write while lines are in flight follows the Interface page's rule for ``MIN_SPACE``. The threshold is sampled when each span closes, so a line in flight may use the old value for some of its crossings and the new one for others (review finding L5).
 
 Cell budget
 -----------
+
+At most 150 cells may be added or moved in a lane. The first estimate of 118 cells left out the load enables, the second compare, buffers and hold cells (review finding L12). The trial ECO on a copy of the routed lane (run record ``lane_eco_trial``) added 149 cells and moved none, item by item:
 
 .. list-table::
    :header-rows: 1
 
    * - Part
-     - Cells (estimate)
-   * - ``min_space_solder``, 10 scan flops with the existing rule clock gate
-     - 10
-   * - Write decode change
+     - Cells added
+   * - ``min_space_solder`` flops, load gates and decode
+     - 22
+   * - Rule gate enable
+     - 2
+   * - ``MIN_WIDTH`` load decode
      - 4
-   * - Read-back path, 10 bits into the read multiplexer
-     - 12
-   * - ``solder_limit``, 19 flops, each with its load enable
-     - 38
-   * - 19-bit adder (10-bit add and carry increment)
-     - 35
-   * - 19-bit limit select
-     - 19
-   * - Total
-     - 118
+   * - Read-back of 0x103
+     - 17
+   * - ``solder_limit`` flops, load gates and enable inverters
+     - 40
+   * - Adder
+     - 36
+   * - Second compare
+     - 26
+   * - Select and class-bit inverter
+     - 2
 
-At most 150 cells may be added or moved in a lane. Cells of the base layout are locked while the new cells are legalized, so that none of them moves.
+That trial misses setup at SS, on the sum's ripple carry and on the loop, so the count that closes timing is still open.
 
 Physical ECO
 ------------
 
-1. Synthesize the changed RTL, and take the fan-in cones of the changed registers (``min_space_solder``, ``solder_limit``, and the registers behind ``gap_closed``) from that netlist. Register names match between the two netlists, gate names do not.
+1. Trace the base netlist by register name and by function, and build the patch at the nets: the new registers, their decode and read path, the second sum and compare, and the gate that forms ``gap_closed``. Whole fan-in cones from a new synthesis would replace most of the merger (review finding L13).
 2. On the base revision's routed database: remove the fill cells, add the new cells near ``u_merger.space_limit`` and the rule registers, connect them, sweep base gates that lost every load, and legalize only the new cells.
 3. Clock the new flops from existing leaf nets of the lane's tree (the rule gate's output for ``min_space_solder``, the leaf of ``space_limit`` for ``solder_limit``).
 4. Stitch the new flops into the lane scan chain that holds ``u_merger.space_limit``, in place order, between two existing flops.
