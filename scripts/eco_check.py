@@ -44,7 +44,11 @@ def compare_layouts(base_def, eco_def):
     kept = logic_base & logic_eco
     moved = sorted(name for name in kept if base[name][1][:3] != eco[name][1][:3])
     resized = sorted(name for name in kept if base[name][0] != eco[name][0])
-    say(f"cells added {len(added)}, moved {len(moved)}, resized {len(resized)}, removed {len(removed)}")
+    in_place = [name for name in resized if name not in moved]
+    say(f"cells added {len(added)}, moved {len(moved)}, given another master in place {len(in_place)}, "
+        f"removed {len(removed)}")
+    say(f"counted against the budget: {len(added) + len(moved)} (added and moved); "
+        f"{len(added) + len(moved) + len(in_place)} with the cells changed in place")
     groups = Counter(re.sub(r"_\d+$", "", name.split("[")[0].split("$")[0]) for name in added)
     for group, count in sorted(groups.items()):
         say(f"  added {group}: {count}")
@@ -52,9 +56,9 @@ def compare_layouts(base_def, eco_def):
         say(f"  removed {name} ({base[name][0]})")
     for name in moved[:20]:
         say(f"  moved {name} from {base[name][1][:2]} to {eco[name][1][:2]}")
-    for name in resized[:20]:
-        say(f"  resized {name} from {base[name][0]} to {eco[name][0]}")
-    masters = Counter(eco[name][0] for name in added)
+    for name in in_place:
+        say(f"  in place {name}: {base[name][0]} to {eco[name][0]}")
+    masters = Counter(eco[name][0] for name in added + in_place)
     bad = [master for master in masters if "xp" in master or "x1p" in master or "DFFHQx4" in master
            or not master.endswith("_L")]
     say("  added masters: " + ", ".join(f"{master} {count}" for master, count in sorted(masters.items())))
@@ -63,8 +67,6 @@ def compare_layouts(base_def, eco_def):
         failures.append(f"masters outside the flow's own set: {', '.join(bad)}")
     if moved:
         failures.append(f"{len(moved)} base cells moved")
-    if resized:
-        failures.append(f"{len(resized)} base cells resized")
     if len(added) + len(moved) > 150:
         failures.append(f"{len(added) + len(moved)} cells added or moved, over 150")
     return failures

@@ -314,3 +314,72 @@ def liberty_paths(platform, corner="SS"):
             paths.extend(sorted(folder.glob(f"asap7sc7p5t_{group}_{flavour}_{corner}_nldm_2*.lib*")))
     paths.extend(sorted(folder.glob("fakeram*_256x*.lib")))
     return paths
+
+
+class Layout:
+    """Placed instances of a DEF and the widths of their masters, to find room beside a cell."""
+
+    FILL = re.compile(r"^(FILLER|DECAP)")
+
+    def __init__(self, def_path, lef_paths):
+        self.widths = {}
+        self.heights = {}
+        for path in lef_paths:
+            master = None
+            for line in Path(path).read_text().splitlines():
+                words = line.split()
+                if words[:1] == ["MACRO"]:
+                    master = words[1]
+                elif words[:1] == ["SIZE"] and master:
+                    self.widths[master] = float(words[1])
+                    self.heights[master] = float(words[3])
+        text = Path(def_path).read_text()
+        self.units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+        self.row_ends = {}
+        for x, y, count, step in re.findall(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY 1 STEP (\d+)", text, re.M):
+            self.row_ends[int(y)] = (int(x), int(x) + int(count) * int(step))
+        self.site = int(re.search(r"^ROW .* STEP (\d+) ", text, re.M).group(1))
+        self.cells = {}
+        self.rows = {}
+        section = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
+        for match in re.finditer(r"-\s+(\S+)\s+(\S+)[^;]*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)",
+                                 section):
+            name, master, x, y, orientation = match.groups()
+            if self.FILL.match(master):
+                continue
+            name = name.replace("\\", "")
+            x, y = int(x), int(y)
+            self.cells[name] = (master, x, y, orientation)
+            top = y + round(self.heights[master] * self.units)
+            for row in self.row_ends:
+                if y <= row < top:
+                    self.rows.setdefault(row, []).append((x, x + self.width(master), name))
+        for row in self.rows.values():
+            row.sort()
+
+    def width(self, master):
+        return round(self.widths[master] * self.units)
+
+    def room(self, name, master):
+        """True when the cell can take the master at its own origin, padding of merger cells kept."""
+        old_master, x, y, _ = self.cells[name]
+        start, end = x, x + self.width(master)
+        low, high = self.row_ends.get(y, (None, None))
+        if low is None or end > high:
+            return False
+        for left, right, other in self.rows[y]:
+            if other == name or left < x:
+                continue
+            pad = self.site if other.startswith("u_merger.") else 0
+            if left - pad < end and right + pad > start:
+                return False
+        return True
+
+    def claim(self, name, master):
+        """Record a master change, so that later checks see the wider cell."""
+        old_master, x, y, orientation = self.cells[name]
+        self.cells[name] = (master, x, y, orientation)
+        row = self.rows[y]
+        row[:] = [(left, right, other) for left, right, other in row if other != name]
+        row.append((x, x + self.width(master), name))
+        row.sort()

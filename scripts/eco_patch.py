@@ -7,7 +7,7 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from eco_netlist import Netlist, liberty_cells, liberty_paths  # noqa: E402
+from eco_netlist import Layout, Netlist, liberty_cells, liberty_paths  # noqa: E402
 
 WIDTH = 1024
 MASK = (1 << WIDTH) - 1
@@ -36,6 +36,7 @@ class Patch:
         self.operations = []
         self.groups = {}
         self.flops = []
+        self.swapped = []
         self.evaluate = None
         self.refresh()
 
@@ -87,6 +88,20 @@ class Patch:
         self.operations.append(("rewire", inst, pin, net, old))
         self.refresh()
         return old
+
+    def swap(self, inst, master, pins):
+        """Give a base cell another master at its own place, with new connections."""
+        self.netlist.remove(inst)
+        self.netlist.add(inst, master, pins)
+        self.operations.append(("swap", inst, master, dict(pins)))
+        self.swapped.append(inst)
+        self.refresh()
+
+    def near(self, inst, base):
+        self.operations.append(("near", inst, base))
+
+    def at(self, inst, x, y):
+        self.operations.append(("at", inst, x, y))
 
     def remove(self, inst):
         self.netlist.remove(inst)
@@ -184,6 +199,7 @@ def main():
     parser.add_argument("--platform", required=True, help="ASAP7 platform folder")
     parser.add_argument("--out", required=True, help="patch to write, Tcl")
     parser.add_argument("--patched", help="patched netlist to write, for the checks")
+    parser.add_argument("--def", dest="def_path", help="base DEF, to find room for a wider master in place")
     args = parser.parse_args()
 
     say(f"reading {args.netlist}")
@@ -192,6 +208,13 @@ def main():
     values = netlist.random_values(WIDTH, 1)
     netlist.set_words(values, "request_address", WORDS, WIDTH, 2)
     patch = Patch(netlist, values)
+    base_loads = {net: len(loads) for net, loads in netlist.loads.items()}
+    layout = None
+    if args.def_path:
+        lef = Path(args.platform) / "lef"
+        layout = Layout(args.def_path, sorted(lef.glob("asap7sc7p5t_28_*_1x_220121a.lef")) +
+                        sorted(lef.glob("fakeram*_256x*.lef")))
+        say(f"layout: {len(layout.cells)} placed cells from {args.def_path}")
     say(f"{len(netlist.insts)} instances")
 
     # Registers of the base
@@ -225,7 +248,22 @@ def main():
         fail("no net of the rule decode carries the reset")
     address_true = {bit: find_true(patch, address[bit], "address") for bit in (0, 1)}
     address_false = {bit: qn(netlist, address[bit]) for bit in range(10)}
-    say(f"reset {reset_true} and {reset_false}, address bit 0 {address_true[0]}, bit 1 {address_true[1]}")
+
+    # Read the address from buffered nets
+    # A flop's own QN drives one buffer in the base, and a load on it slows
+    # every read path behind that buffer. Bit 1's buffered net leads the
+    # lane's slowest read path, so bit 1 gets an inverter of its own.
+    def buffered_false(bit):
+        target = ~a[bit] & MASK
+        for net in netlist.buffered(address_false[bit], inverters=True)[1:]:
+            if patch.polarity(net, target) == 1:
+                return net
+        return address_false[bit]
+
+    low_false = {bit: buffered_false(bit) for bit in (0, 2, 3)}
+    bit_1 = patch.gate("address", cell("INVx1"), {"A": address_false[1]})
+    say(f"reset {reset_true} and {reset_false}, address bit 0 {address_true[0]}, bit 1 {bit_1}, "
+        f"inverted bits 0, 2 and 3 on {', '.join(low_false.values())}")
 
     # Decode of the high address bits, as the base has it
     def high_parts(candidates):
@@ -271,7 +309,7 @@ def main():
                 continue
             if sign not in either:
                 low = patch.gate("rule_decode", cell("NAND3x1"),
-                                 {"A": address_true[0], "B": address_false[2], "C": address_false[3]})
+                                 {"A": address_true[0], "B": low_false[2], "C": low_false[3]})
                 inputs = dict(zip("ABC", [low] + high_parts(rule_nets)))
                 master_name = ("OR" if sign == -1 else "NOR") + f"{len(inputs)}x" + ("2" if sign == -1 else "1")
                 either[sign] = patch.gate("rule_decode", cell(master_name), inputs)
@@ -314,7 +352,7 @@ def main():
         for a0_value in (0, 1):
             select = (rst if rst_value else ~rst) & (bit0 if a0_value else ~bit0) & MASK
             tables[(rst_value, a0_value)] = select
-    width_word = patch.gate("width_decode", cell("AND2x2"), {"A": address_true[0], "B": address_false[1]})
+    width_word = patch.gate("width_decode", cell("NOR2x1"), {"A": low_false[0], "B": bit_1})
     replacements = {}
     moved = 0
     for gate in sorted(width_only):
@@ -332,7 +370,7 @@ def main():
                 # rows: (rst, a0) = 00, 01, 10, 11
                 builders = {
                     (0, 1, 0, 1): None,
-                    (1, 0, 1, 0): ("NAND2x1", {"A": address_true[0], "B": address_false[1]}),
+                    (1, 0, 1, 0): ("OR2x2", {"A": low_false[0], "B": bit_1}),
                     (0, 1, 1, 1): ("OR2x2", {"A": reset_true, "B": width_word}),
                     (1, 0, 0, 0): ("NOR2x1", {"A": reset_true, "B": width_word}),
                     (0, 1, 0, 0): ("AND2x2", {"A": reset_false, "B": width_word}),
@@ -359,8 +397,8 @@ def main():
 
     # MIN_SPACE_SOLDER registers and their load
     # The rule gate opens for three words, and bit 1 is set in 0x103 alone.
-    load_solder = patch.gate("solder_decode", cell("OR2x2"), {"A": address_false[1], "B": reset_true})
-    hold_solder = patch.gate("solder_decode", cell("OR2x2"), {"A": address_true[1], "B": reset_true})
+    load_solder = patch.gate("solder_decode", cell("NAND2x1"), {"A": bit_1, "B": reset_false})
+    hold_solder = patch.gate("solder_decode", cell("OR2x2"), {"A": bit_1, "B": reset_true})
     rule_clock = netlist.insts[min_space[0]][1]["CLK"]
     solder = {}
     for bit in range(10):
@@ -384,8 +422,9 @@ def main():
 
     # Read back word 0x103
     # The base reads 0 there, so each of the ten bits ORs in the register
-    # where the read selects 0x103. A driving inverter or NOR2 is folded into
-    # the new gate.
+    # where the read selects 0x103. The term goes into the gate that drives
+    # the bit's D pin, given a wider master at its own place where the row
+    # has room, and otherwise into a new gate placed where that one stood.
     read = values[netlist.register_name(request)] & ~values[netlist.register_name(request_write)] & MASK
     read_cone = set()
     for bit in range(10):
@@ -397,42 +436,73 @@ def main():
         fail("no net of the read path carries read and not reset")
     inputs = dict(zip("ABC", high_parts(read_nets + rule_nets) + [read_net]))
     select_high = patch.gate("readback_decode", cell(f"NOR{len(inputs)}x1"), inputs)
-    low_103 = patch.gate("readback_decode", cell("AND4x1"), {"A": address_true[0], "B": address_true[1],
-                                                             "C": address_false[2], "D": address_false[3]})
+    low_103 = patch.gate("readback_decode", cell("AND4x1"), {"A": address_true[0], "B": bit_1,
+                                                             "C": low_false[2], "D": low_false[3]})
     not_selected = patch.gate("readback_decode", cell("NAND2x2"), {"A": select_high, "B": low_103})
     selected = read_ok & hit[0x103]
     if patch.value(not_selected) != ~selected & MASK:
         fail("the read select of 0x103 is wrong")
+
+    def fold(driver, master, pins, output):
+        """Swap the driver in place where there is room, else replace it by a new gate."""
+        if layout is not None and layout.room(driver, cell(master)):
+            layout.claim(driver, cell(master))
+            patch.swap(driver, cell(master), {**pins, "Y": output})
+            return "in place"
+        patch.remove(driver)
+        name = patch.add("readback", cell(master), {**pins, "Y": output})
+        if layout is not None:
+            patch.at(name, *layout.cells[driver][1:3])
+        return "new gate"
+
     for bit in range(10):
         flop = config_rdata[bit]
         d = netlist.insts[flop][1]["D"]
         base_d = patch.value(d)
         driver, _ = netlist.driver[d]
         master, pins = netlist.insts[driver]
-        folded = len(netlist.loads[d]) == 1
-        if folded and master.startswith("INV"):
-            patch.remove(driver)
-            patch.add("readback", cell("OAI21x1"), {"A1": qn(netlist, solder[bit]), "A2": not_selected,
-                                                    "B": pins["A"], "Y": d})
-        elif folded and master.startswith("NOR2"):
-            patch.remove(driver)
-            patch.add("readback", cell("OAI22x1"), {"A1": pins["A"], "A2": pins["B"],
-                                                    "B1": qn(netlist, solder[bit]), "B2": not_selected, "Y": d})
+        stored_false = qn(netlist, solder[bit])
+        single = len(netlist.loads[d]) == 1
+        kind = master.split("_")[0]
+        if single and kind.startswith("INV"):
+            how = fold(driver, "OAI21x1", {"A1": stored_false, "A2": not_selected, "B": pins["A"]}, d)
+        elif single and kind.startswith("NOR2"):
+            how = fold(driver, "OAI22x1", {"A1": pins["A"], "A2": pins["B"], "B1": stored_false,
+                                           "B2": not_selected}, d)
+        elif single and kind.startswith("NAND2"):
+            either = patch.gate("readback", cell("OR2x2"), {"A": not_selected, "B": stored_false})
+            how = fold(driver, "NAND3x1", {"A": pins["A"], "B": pins["B"], "C": either}, d)
+        elif single and kind.startswith("OAI21"):
+            # Only the OR pair meets the new term, so the B pin keeps a
+            # single fast gate to the flop.
+            pair = patch.gate("readback", cell("OA22x2"), {"A1": pins["A1"], "A2": pins["A2"],
+                                                           "B1": not_selected, "B2": stored_false})
+            how = fold(driver, "NAND2x1", {"A": pair, "B": pins["B"]}, d)
+        elif single and kind.startswith("AO21"):
+            term = patch.gate("readback", cell("NOR2x1"), {"A": not_selected, "B": stored_false})
+            how = fold(driver, "AO211x2", {"A1": pins["A1"], "A2": pins["A2"], "B": pins["B"], "C": term}, d)
         else:
             inverse = patch.gate("readback", cell("INVx1"), {"A": d})
             new_d = patch.new_net(f"eco_readback_{bit}_d")
-            patch.add("readback", cell("OAI21x1"), {"A1": qn(netlist, solder[bit]), "A2": not_selected,
+            patch.add("readback", cell("OAI21x1"), {"A1": stored_false, "A2": not_selected,
                                                     "B": inverse, "Y": new_d})
             patch.rewire(flop, "D", new_d)
+            how = "new gate after the driver"
+        say(f"read-back bit {bit}: {driver} ({kind}), {how}")
         want = base_d | (selected & values[netlist.register_name(solder[bit])])
         if patch.value(netlist.insts[flop][1]["D"]) != want & MASK:
             fail(f"read-back of bit {bit} is wrong")
     say("read path: word 0x103 reads MIN_SPACE_SOLDER")
 
     # Span end plus MIN_SPACE_SOLDER
-    # The sum is wanted inverted, for the load gates. Full adders alternate
-    # polarity: odd bits take both operands inverted (the flops' QN) and give
-    # a true carry and sum, even bits take both true and give the inverse.
+    # The load gates want the sum inverted. The low ten bits take their
+    # carries inverted from a ripple of MAJ cells (MAJ of inverted inputs is
+    # the inverted carry), with a lookahead over bits 5 to 9 that gives carry
+    # 7 and carry 10 early. Bits 1 to 8 sum in a full adder whose carry output
+    # is left open, bit 9 in two XNORs. Bits 10 to 18 add carry 10 to the span
+    # end through wide ORs of the inverted bits, so that carry 10 passes two
+    # gates to each flop. The span end's QN nets take the MAJ cells' light
+    # A pins.
     x_false = {bit: qn(netlist, out_data[bit]) for bit in range(20)}
     x_true = {}
 
@@ -442,45 +512,69 @@ def main():
         return x_true[bit]
 
     m_false = {bit: qn(netlist, solder[bit]) for bit in range(10)}
+
+    def majority(a, b, c):
+        return patch.gate("solder_carry", cell("MAJx2"), {"A": a, "B": b, "C": c})
+
     sum_false = {}
-    sum_false[0] = patch.gate("solder_sum", cell("XNOR2x1"), {"A": x_false[0], "B": m_false[0]})
-    carry = patch.gate("solder_carry", cell("NOR2x1"), {"A": x_false[0], "B": m_false[0]})
-    carry_true = True
-    for bit in range(1, 10):
-        if carry_true:
-            inputs = {"A": x_high(bit), "B": patch.gate("solder_operand", cell("INVx1"), {"A": m_false[bit]}),
-                      "CI": carry}
-        else:
-            inputs = {"A": x_false[bit], "B": m_false[bit], "CI": carry}
-        outputs = patch.gate("solder_add", cell("FAx1"), inputs)
-        carry = outputs["CON"]
-        sum_net = outputs["SN"]
-        if not carry_true:
-            sum_net = patch.gate("solder_sum", cell("INVx1"), {"A": sum_net})
-        sum_false[bit] = sum_net
-        carry_true = not carry_true
-    for bit in range(10, 18):
-        if carry_true:
-            sum_false[bit] = patch.gate("solder_sum", cell("XOR2x1"), {"A": x_false[bit], "B": carry})
-            carry = patch.gate("solder_carry", cell("NAND2x1"), {"A": x_high(bit), "B": carry})
-        else:
-            sum_false[bit] = patch.gate("solder_sum", cell("XNOR2x1"), {"A": x_false[bit], "B": carry})
-            if bit == 17:
-                carry = patch.gate("solder_carry", cell("OR2x2"), {"A": x_false[bit], "B": carry})
-            else:
-                carry = patch.gate("solder_carry", cell("NOR2x1"), {"A": x_false[bit], "B": carry})
-        carry_true = not carry_true
-    if carry_true:
-        carry = patch.gate("solder_sum", cell("INVx1"), {"A": carry})
-    sum_false[18] = carry
+    carry_false = {}
+    sum_false[0] = patch.gate("solder_sum", cell("XNOR2x2"), {"A": x_false[0], "B": m_false[0]})
+    carry_false[1] = patch.gate("solder_carry", cell("OR2x2"), {"A": x_false[0], "B": m_false[0]})
+    for bit in range(1, 6):
+        carry_false[bit + 1] = majority(x_false[bit], m_false[bit], carry_false[bit])
+
+    # Lookahead over bits 5 to 9: group carries from a zero carry in, and
+    # the inverted group propagates as OR of (!x & !m) terms
+    group = patch.gate("solder_lookahead", cell("OR2x2"), {"A": x_false[5], "B": m_false[5]})
+    groups = {}
+    for bit in range(6, 10):
+        group = majority(x_false[bit], m_false[bit], group)
+        groups[bit] = group
+    kill_56 = patch.gate("solder_lookahead", cell("AO22x1"), {"A1": x_false[5], "A2": m_false[5],
+                                                             "B1": x_false[6], "B2": m_false[6]})
+    kill_79 = patch.gate("solder_lookahead", cell("AO222x2"), {"A1": x_false[7], "A2": m_false[7],
+                                                              "B1": x_false[8], "B2": m_false[8],
+                                                              "C1": x_false[9], "C2": m_false[9]})
+    carry_false[7] = patch.gate("solder_lookahead", cell("OA21x2"), {"A1": kill_56, "A2": carry_false[5],
+                                                                    "B": groups[6]})
+    carry_false[8] = majority(x_false[7], m_false[7], carry_false[7])
+    carry_false[9] = majority(x_false[8], m_false[8], carry_false[8])
+    carry_10 = patch.gate("solder_lookahead", cell("OA31x2"), {"A1": kill_56, "A2": kill_79,
+                                                              "A3": carry_false[5], "B1": groups[9]})
+
+    # Low sums
+    for bit in range(1, 9):
+        outputs = patch.gate("solder_sum", cell("FAx1"), {"A": x_high(bit), "B": m_false[bit],
+                                                          "CI": carry_false[bit]})
+        sum_false[bit] = outputs["SN"]
+    half = patch.gate("solder_sum", cell("XNOR2x2"), {"A": x_false[9], "B": m_false[9]})
+    sum_false[9] = patch.gate("solder_sum", cell("XNOR2x2"), {"A": half, "B": carry_false[9]})
+
+    # High sums: the inverted carry into bit i is !c10 | !x10 | ... | !x(i-1)
+    sum_false[10] = patch.gate("solder_sum", cell("XNOR2x2"), {"A": x_false[10], "B": carry_10})
+    into = {}
+    for bit in range(11, 15):
+        terms = [carry_10] + [x_false[low] for low in range(10, bit)]
+        into[bit] = patch.gate("solder_increment", cell(f"OR{len(terms)}x1" if len(terms) > 2 else "OR2x2"),
+                               dict(zip("ABCDE", terms)))
+    prefix = patch.gate("solder_increment", cell("OR5x1"), dict(zip("ABCDE", [x_false[low] for low in range(10, 15)])))
+    for bit in range(15, 19):
+        if bit > 15:
+            prefix = patch.gate("solder_increment", cell("OR2x2"), {"A": prefix, "B": x_false[bit - 1]})
+        into[bit] = patch.gate("solder_increment", cell("OR2x2"), {"A": carry_10, "B": prefix})
+    for bit in range(11, 18):
+        sum_false[bit] = patch.gate("solder_sum", cell("XNOR2x2"), {"A": x_false[bit], "B": into[bit]})
+    sum_false[18] = into[18]
     total = [patch.value(sum_false[bit]) ^ MASK for bit in range(19)]
-    for vector in range(0, WIDTH, 97):
+    for vector in range(WIDTH):
         x_value = sum(((x[bit] >> vector) & 1) << bit for bit in range(18))
         m_value = sum(((values[netlist.register_name(solder[bit])] >> vector) & 1) << bit for bit in range(10))
         got = sum(((total[bit] >> vector) & 1) << bit for bit in range(19))
         if got != x_value + m_value:
             fail(f"the adder gives {got} for {x_value} + {m_value}")
-    say("span end plus MIN_SPACE_SOLDER: 19-bit sum checked")
+    adder = sum(patch.groups.get(group, 0) for group in
+                ("solder_carry", "solder_lookahead", "solder_sum", "solder_increment", "span_end"))
+    say(f"span end plus MIN_SPACE_SOLDER: 19-bit sum checked, {adder} cells")
 
     # SOLDER_LIMIT registers, loaded with SPACE_LIMIT
     # The load gate is an OAI22 of the inverted hold and load enables, which
@@ -610,6 +704,7 @@ def main():
                             limit_true[bit] = patch.gate("limit_true", cell("INVx1"), {"A": qn(netlist, limit[bit])})
                         new_pins[pin] = limit_true[bit]
                 output = patch.gate("solder_compare", small_master(netlist, master), new_pins)
+                patch.near(netlist.driver[output][0], gate)
                 mapped[netlist.output_net(gate)] = output
                 ordered.append(gate)
                 remaining.discard(gate)
@@ -628,36 +723,94 @@ def main():
     say(f"second compare: {len(copy_gates)} gates copied, {len(limit_true)} limit inverters")
 
     # Select by class bit 0 after the compares
-    # One OA33 gives (class | space parts) & (!class | solder parts), the
-    # inverse of the selected compare, and takes the place of the base parts
-    # at every gate that reads them. An OR2 of the parts alone is swept.
+    # A base OR gate that takes every compare part and up to three other
+    # terms R becomes an OA33 at its own place: (parts | class | R) &
+    # (solder parts | !class | R). The class bit then meets the parts in the
+    # gate that already followed them, with the terms ORed in ahead. Other
+    # readers of the parts take one OA33 select, and an OR2 of the parts
+    # alone is swept.
     class_false = x_false[19]
     class_true = find_true(patch, out_data[19], "class")
-    if len(parts) > 3:
-        fail("more than three compare parts")
-    a_pins = [class_true] + parts + [parts[-1]] * (2 - len(parts))
-    b_pins = [class_false] + solder_parts + [solder_parts[-1]] * (2 - len(solder_parts))
-    select = patch.gate("gap_select", cell("OA33x2"), {"A1": a_pins[0], "A2": a_pins[1], "A3": a_pins[2],
-                                                      "B1": b_pins[0], "B2": b_pins[1], "B3": b_pins[2]})
-    for net in parts:
-        for load, pin in list(netlist.loads[net]):
-            if load == netlist.driver[select][0] or load in copy_gates or load.startswith("eco_solder_compare"):
-                continue
-            patch.rewire(load, pin, select)
-    swept = []
-    for net in whole:
-        driver = netlist.driver[net][0]
-        master, pins = netlist.insts[driver]
-        inputs = {pins[p] for p in pins if netlist.direction(master, p) != "output"}
-        if inputs == {select}:
-            for load, pin in list(netlist.loads[net]):
-                patch.rewire(load, pin, select)
-            patch.sweep(driver)
-            swept.append(driver)
+    if len(parts) > 2:
+        fail("more than two compare parts")
+    padded = parts + [parts[-1]] * (2 - len(parts))
+    padded_solder = solder_parts + [solder_parts[-1]] * (2 - len(solder_parts))
     selected_value = ((x[19] & limit_not_below) | (~x[19] & space_not_below)) & MASK
-    if patch.value(select) != selected_value:
-        fail("the gap select is wrong")
-    say(f"gap select by class bit 0 on {select}, swept {', '.join(swept) or 'nothing'}")
+    merged = []
+    for gate in sorted({load for net in parts for load, _ in netlist.loads[net]}):
+        master, pins = netlist.insts[gate]
+        inputs = [pins[pin] for pin in sorted(pins) if netlist.direction(master, pin) != "output"]
+        others = [net for net in inputs if net not in parts]
+        if not master.startswith("OR") or not set(parts) <= set(inputs) or not 1 <= len(others) <= 3:
+            continue
+        if layout is None or not layout.room(gate, cell("OA33x2")):
+            say(f"gap select: no room to make {gate} ({master}) an OA33")
+            continue
+        width = len(others) + 1
+        either = {}
+        for polarity, class_net in (("true", class_true), ("false", class_false)):
+            either[polarity] = patch.gate("gap_terms", cell(f"OR{width}x1" if width > 2 else "OR2x2"),
+                                          dict(zip("ABCD", [class_net] + others)))
+        output = netlist.output_net(gate)
+        base_value = patch.value(output)
+        rest = 0
+        for net in others:
+            rest |= patch.value(net)
+        layout.claim(gate, cell("OA33x2"))
+        patch.swap(gate, cell("OA33x2"), {"A1": padded[0], "A2": padded[1], "A3": either["true"],
+                                          "B1": padded_solder[0], "B2": padded_solder[1], "B3": either["false"],
+                                          "Y": output})
+        if patch.value(output) != (selected_value | rest) & MASK:
+            fail(f"the merged select on {gate} is wrong")
+        merged.append(gate)
+        say(f"gap select merged into {gate} ({master} to OA33x2 in place), its {len(others)} other terms "
+            f"ORed with the class bit")
+    remaining = [(load, pin) for net in parts for load, pin in netlist.loads[net]
+                 if load not in merged and load not in copy_gates and not load.startswith("eco_solder_compare")]
+    select = None
+    swept = []
+    if remaining:
+        select = patch.gate("gap_select", cell("OA33x2"), {"A1": class_true, "A2": padded[0], "A3": padded[1],
+                                                          "B1": class_false, "B2": padded_solder[0],
+                                                          "B3": padded_solder[1]})
+        for load, pin in remaining:
+            patch.rewire(load, pin, select)
+        for net in whole:
+            driver = netlist.driver[net][0]
+            master, pins = netlist.insts[driver]
+            inputs = {pins[p] for p in pins if netlist.direction(master, p) != "output"}
+            if inputs == {select}:
+                for load, pin in list(netlist.loads[net]):
+                    patch.rewire(load, pin, select)
+                patch.sweep(driver)
+                swept.append(driver)
+        if patch.value(select) != selected_value:
+            fail("the gap select is wrong")
+    say(f"gap select by class bit 0: {len(merged)} gates merged, select {select or 'none'} for "
+        f"{len(remaining)} pins, swept {', '.join(swept) or 'nothing'}")
+
+    # Strengthen the span end's drivers where the patch loads them
+    # Bits 0 to 9 lead the loop and the base adders, so each of their buffer
+    # nets that gained loads gets its driver one size up, and their flops
+    # SDFHx2, where the row has room at the cell's own origin.
+    sizes = {"INVx1": "INVx2", "INVx2": "INVx3", "INVx3": "INVx4", "BUFx2": "BUFx3", "BUFx3": "BUFx4",
+             "SDFHx1": "SDFHx2"}
+    upsized = []
+    for bit in range(10):
+        flop = out_data[bit]
+        for net in netlist.buffered(qn(netlist, flop), inverters=True):
+            if len(netlist.loads.get(net, [])) <= base_loads.get(net, 0):
+                continue
+            driver = netlist.driver[net][0]
+            master, pins = netlist.insts[driver]
+            stem = master.split("_")[0]
+            if driver.startswith("eco_") or stem not in sizes or layout is None:
+                continue
+            if layout.room(driver, cell(sizes[stem])):
+                layout.claim(driver, cell(sizes[stem]))
+                patch.swap(driver, cell(sizes[stem]), pins)
+                upsized.append(f"{driver} {stem} to {sizes[stem]}")
+    say(f"span end drivers one size up: {', '.join(upsized) or 'none'}")
 
     # Stitch each new flop after its twin in the twin's chain
     for name, twin in patch.flops:
@@ -692,6 +845,14 @@ def main():
         elif kind == "remove":
             lines.append(f"eco_remove {{{operation[1]}}}")
             counts["removed"] += 1
+        elif kind == "swap":
+            _, name, master, pins = operation
+            pin_text = " ".join(f"{pin} {{{net}}}" for pin, net in pins.items())
+            lines.append(f"eco_swap {{{name}}} {master} {{{pin_text}}}")
+        elif kind == "near":
+            lines.append(f"eco_near {{{operation[1]}}} {{{operation[2]}}}")
+        elif kind == "at":
+            lines.append(f"eco_at {{{operation[1]}}} {operation[2]} {operation[3]}")
     for name, twin in patch.flops:
         lines.append(f"eco_flop {{{name}}} {{{twin}}}")
     Path(args.out).write_text("\n".join(lines) + "\n")
@@ -701,7 +862,7 @@ def main():
     added_count = len(new_names - set(removed))
     say(f"groups: " + ", ".join(f"{group} {count}" for group, count in sorted(patch.groups.items())))
     say(f"wrote {args.out}: {added_count} cells added, {len(removed)} base cells removed, "
-        f"{counts['rewired']} pins moved")
+        f"{len(patch.swapped)} base cells given another master in place, {counts['rewired']} pins moved")
     if args.patched:
         write_netlist(netlist, args.patched)
         say(f"wrote {args.patched}")

@@ -27,6 +27,9 @@ set new_cells {}
 set new_flops {}
 set touched {}
 set removed {}
+set swapped {}
+set near {}
+set at {}
 
 proc touch {net} {
   if {$net ne "NULL"} {
@@ -81,13 +84,48 @@ proc eco_remove {name} {
   odb::dbInst_destroy $cell
 }
 
+# Give a base cell another master at its own origin and orientation
+proc eco_swap {name master pins} {
+  set old [$::block findInst $name]
+  if {$old eq "NULL"} {
+    utl::error FLW 7107 "No instance $name to swap."
+  }
+  set location [$old getLocation]
+  set orient [$old getOrient]
+  set placement [$old getPlacementStatus]
+  foreach iterm [$old getITerms] {
+    if {[$iterm getSigType] ni {POWER GROUND}} {
+      touch [$iterm getNet]
+    }
+  }
+  odb::dbInst_destroy $old
+  set cell [odb::dbInst_create $::block [$::db findMaster $master] $name]
+  dict for {pin net_name} $pins {
+    set net [$::block findNet $net_name]
+    [$cell findITerm $pin] connect $net
+    touch $net
+  }
+  $cell setOrient $orient
+  $cell setLocation {*}$location
+  $cell setPlacementStatus $placement
+  lappend ::swapped $name
+}
+
+proc eco_near {name base} {
+  lappend ::near [list [$::block findInst $name] [$::block findInst $base]]
+}
+
+proc eco_at {name x y} {
+  lappend ::at [list [$::block findInst $name] $x $y]
+}
+
 proc eco_flop {name twin} {
   lappend ::new_flops [list [$::block findInst $name] [$::block findInst $twin]]
 }
 
 source $::env(ECO_PATCH)
 global_connect
-puts "eco: [llength $new_cells] cells added, [llength $removed] removed"
+puts "eco: [llength $new_cells] cells added, [llength $removed] removed, [llength $swapped] given another master in place"
 
 # Place each new cell at the centre of the placed cells it connects to
 # Cells that connect only to other new cells follow in later passes.
@@ -118,15 +156,25 @@ proc neighbours_centre {cell} {
   list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
 }
 
-foreach pair $new_flops {
-  lassign $pair flop twin
+# A flop or a copied compare gate starts on its twin in the base, and a
+# gate that takes a removed one's place starts where that one stood.
+set fixed_targets {}
+foreach pair [concat $new_flops $near] {
+  lassign $pair cell twin
   lassign [$twin getLocation] x y
-  $flop setLocation $x $y
-  $flop setPlacementStatus PLACED
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+  lappend fixed_targets $cell
+}
+foreach target $at {
+  lassign $target cell x y
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+  lappend fixed_targets $cell
 }
 for {set pass 0} {$pass < 6} {incr pass} {
   foreach cell $new_cells {
-    if {[$cell isPlaced] && [lsearch -exact [lmap pair $new_flops { lindex $pair 0 }] $cell] >= 0} {
+    if {[lsearch -exact $fixed_targets $cell] >= 0} {
       continue
     }
     set centre [neighbours_centre $cell]
@@ -213,12 +261,35 @@ foreach inst [$block getInsts] {
     }
   }
 }
+set targets [dict create]
+foreach cell $new_cells {
+  dict set targets [$cell getName] [$cell getLocation]
+}
 source [file join $lane_flow merger_room.tcl]
 detailed_placement
 dict for {name placement} $status {
   [$block findInst $name] setPlacementStatus $placement
 }
 check_placement -verbose
+
+# Report how far legalization took the new cells
+set moves {}
+foreach cell $new_cells {
+  lassign [dict get $targets [$cell getName]] tx ty
+  lassign [$cell getLocation] x y
+  lappend moves [list [expr {(abs($x - $tx) + abs($y - $ty)) / double($units)}] [$cell getName]]
+}
+set moves [lsort -real -decreasing -index 0 $moves]
+set total 0.0
+foreach move $moves {
+  set total [expr {$total + [lindex $move 0]}]
+}
+puts [format "eco: legalization moved the new cells %.2f um on average, at most %.2f um (%s), %d over 2 um" \
+  [expr {$total / max(1, [llength $moves])}] [lindex $moves 0 0] [lindex $moves 0 1] \
+  [llength [lsearch -all [lmap move $moves { expr {[lindex $move 0] > 2.0} }] 1]]]
+foreach move [lrange $moves 0 9] {
+  puts [format "eco:   %-36s %.2f um" [lindex $move 1] [lindex $move 0]]
+}
 
 # Route the touched nets again
 set touched [lsort -unique $touched]
