@@ -12,7 +12,7 @@ The congestion reports of every run name edges in the spine's middle rows, besid
     comment: capacity:22 usage:21 congestion:1
     bbox = (211.4700, 108.8700) - (212.0400, 109.4400)
 
-The edges that stay are gcells whose capacity is cut to 16 or 17 tracks, against 20 to 25 around them, at x = 222.3 um and x = 379.6 um in the spine.
+The edges that stay are gcells whose capacity is cut to 16 or 17 tracks, against 20 to 25 around them, at x = 222.3 um and x = 379.6 um in the spine. The layout at the first of them holds a VDD strap on M5 (x 222.91 to 223.03 um) whose via stacks land on each M2 rail, 0.54 um apart, beside a VDD strap on M7 (x 221.51 to 222.06 um), so the stacks take M3 and M4 tracks in those gcells, where column 1's FIFO read multiplexers need them most.
 
 Attempts
 --------
