@@ -425,3 +425,12 @@ overflow of a few trial global routes of the placed top.
      -
      -
      - every run passes
+   * - ``top_overflow``, M5 straps of the top at 10.8 um
+     - top
+     - global route (scratch build)
+     -
+     -
+     -
+     - 1 track
+     -
+     - reverted

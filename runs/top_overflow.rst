@@ -1,7 +1,7 @@
 Top: the spine's last global-route overflow
 ===========================================
 
-Global routing of the top has left one or two tracks of overflow in the spine since the first full pass, while detailed routing of the same layouts had no violation. The router reports each such edge with free tracks left, over its adjusted capacity only. Three changes were tried, each on the placed layout of the same commit, and judged at global route.
+Global routing of the top has left one or two tracks of overflow in the spine since the first full pass, while detailed routing of the same layouts had no violation. The router reports each such edge with free tracks left, over its adjusted capacity only. Four changes were tried and judged at global route.
 
 Cause
 -----
@@ -32,6 +32,9 @@ Attempts
    * - M4 keeps back nothing, not 5%
      - Each overflowing edge had free tracks
      - The first global route ended with no overflow, but the incremental route after ``repair_design``'s buffers left 1 track on the same edge. Reverted, since it hides the signal without removing the crowding.
+   * - M5 straps of the top at 10.8 um, not 5.4 um
+     - The via stacks under the M5 straps take M3 and M4 tracks in the overflowing gcells
+     - Still 1 track, now on an edge at (397.3, 103.7), and the first routes overflowed more (1,023 tracks after the first pass, against 389). Reverted (judged at global route, in a scratch build).
 
 Result
 ------

@@ -39,7 +39,7 @@ What is closed:
 
 What is open:
 
-- Global routing of the top leaves 1 to 2 tracks of overflow in the spine's middle rows beside the column clock clusters, each edge with free tracks, and detailed routing has no violation. Three attempts moved it or left it (`top_overflow`, signoff/pending).
+- Global routing of the top leaves 1 to 2 tracks of overflow in the spine's middle rows beside the column clock clusters, each edge with free tracks, and detailed routing has no violation. Four attempts moved it or left it (`top_overflow`, signoff/pending).
 - Lane mutant 110 (the re-sort's repeat-buffer limit) survives. No run reaches the state where it acts, and the argument for that in the design review is not a proof.
 - The merger loop's winding and width paths from the re-sort's output register keep +55.6 and +37.8 ps at SS, under the 60 ps that the specification keeps for the loop. The paths through the gap compare, which the late change lengthens, keep +78.9 ps.
 - The scan shift and its record are from the layout of 2a5ef6f; `make signoff` runs them again on every layout.
