@@ -13,6 +13,7 @@ WIDTH = 1024
 MASK = (1 << WIDTH) - 1
 SUFFIX = "$_SDFFE_PP0P_"
 FLOP = "SDFHx1_ASAP7_75t_L"
+RULE_FLOP = "SDFHx2_ASAP7_75t_L"
 WORDS = [0x100, 0x101, 0x102, 0x103, 0x107, 0x10b, 0x113, 0x183, 0x303, 0x003, 0x110, 0x111]
 
 
@@ -406,7 +407,7 @@ def main():
         twin = min_space[bit]
         q = patch.new_net(f"eco_min_space_solder_{bit}_qn")
         d = patch.new_net(f"eco_min_space_solder_{bit}_d")
-        patch.add("solder", FLOP, {"CLK": rule_clock, "D": d, "QN": q,
+        patch.add("solder", RULE_FLOP, {"CLK": rule_clock, "D": d, "QN": q,
                                    "SE": netlist.insts[twin][1]["SE"], "SI": q}, name=name)
         patch.flops.append((name, twin))
         values[netlist.register_name(name)] = netlist.random_values(WIDTH, 100 + bit)["rst"]
@@ -443,6 +444,18 @@ def main():
     if patch.value(not_selected) != ~selected & MASK:
         fail("the read select of 0x103 is wrong")
 
+    def levels(net, memo={}):
+        """Gates on the longest path from a register to the net."""
+        if net not in memo:
+            driver = netlist.driver.get(net)
+            if driver is None or netlist.is_sequential(driver[0]):
+                memo[net] = 0
+            else:
+                master, pins = netlist.insts[driver[0]]
+                memo[net] = 1 + max([levels(other) for pin, other in pins.items()
+                                     if netlist.direction(master, pin) != "output"] or [0])
+        return memo[net]
+
     def fold(driver, master, pins, output):
         """Swap the driver in place where there is room, else replace it by a new gate."""
         if layout is not None and layout.room(driver, cell(master)):
@@ -473,11 +486,17 @@ def main():
             either = patch.gate("readback", cell("OR2x2"), {"A": not_selected, "B": stored_false})
             how = fold(driver, "NAND3x1", {"A": pins["A"], "B": pins["B"], "C": either}, d)
         elif single and kind.startswith("OAI21"):
-            # Only the OR pair meets the new term, so the B pin keeps a
-            # single fast gate to the flop.
-            pair = patch.gate("readback", cell("OA22x2"), {"A1": pins["A1"], "A2": pins["A2"],
-                                                           "B1": not_selected, "B2": stored_false})
-            how = fold(driver, "NAND2x1", {"A": pair, "B": pins["B"]}, d)
+            # The new term joins the inputs with the shallower cone, so that
+            # the deeper ones keep a single gate to the flop.
+            if max(levels(pins["A1"]), levels(pins["A2"])) >= levels(pins["B"]):
+                both = patch.gate("readback", cell("OA21x2"), {"A1": not_selected, "A2": stored_false,
+                                                               "B": pins["B"]})
+                patch.rewire(driver, "B", both)
+                how = "on its B pin"
+            else:
+                pair = patch.gate("readback", cell("OA22x2"), {"A1": pins["A1"], "A2": pins["A2"],
+                                                               "B1": not_selected, "B2": stored_false})
+                how = fold(driver, "NAND2x1", {"A": pair, "B": pins["B"]}, d)
         elif single and kind.startswith("AO21"):
             term = patch.gate("readback", cell("NOR2x1"), {"A": not_selected, "B": stored_false})
             how = fold(driver, "AO211x2", {"A1": pins["A1"], "A2": pins["A2"], "B": pins["B"], "C": term}, d)
@@ -506,6 +525,19 @@ def main():
     x_false = {bit: qn(netlist, out_data[bit]) for bit in range(20)}
     x_true = {}
 
+    # Bits 0 and 1 start the carry ripple and the lookahead starts at bit 5,
+    # so these read the flops' QN. The ripple's other bits and the high sums
+    # arrive well ahead of their carry, so they read a buffered inverted net
+    # where the base has one, which keeps the QN nets of the loop short.
+    span = {bit: x_false[bit] for bit in range(18)}
+    for bit in range(2, 18):
+        for net in netlist.buffered(x_false[bit], inverters=True)[1:]:
+            if patch.polarity(net, ~x[bit] & MASK) == 1:
+                span[bit] = net
+                break
+    say("span end read on buffered nets for bits " +
+        ", ".join(str(bit) for bit in range(18) if span[bit] != x_false[bit]))
+
     def x_high(bit):
         if bit not in x_true:
             x_true[bit] = find_true(patch, out_data[bit], "span_end")
@@ -514,14 +546,14 @@ def main():
     m_false = {bit: qn(netlist, solder[bit]) for bit in range(10)}
 
     def majority(a, b, c):
-        return patch.gate("solder_carry", cell("MAJx2"), {"A": a, "B": b, "C": c})
+        return patch.gate("solder_carry", cell("MAJx3"), {"A": a, "B": b, "C": c})
 
     sum_false = {}
     carry_false = {}
-    sum_false[0] = patch.gate("solder_sum", cell("XNOR2x2"), {"A": x_false[0], "B": m_false[0]})
-    carry_false[1] = patch.gate("solder_carry", cell("OR2x2"), {"A": x_false[0], "B": m_false[0]})
+    sum_false[0] = patch.gate("solder_sum", cell("XNOR2x2"), {"A": span[0], "B": m_false[0]})
+    carry_false[1] = patch.gate("solder_carry", cell("OR2x2"), {"A": span[0], "B": m_false[0]})
     for bit in range(1, 6):
-        carry_false[bit + 1] = majority(x_false[bit], m_false[bit], carry_false[bit])
+        carry_false[bit + 1] = majority(span[bit], m_false[bit], carry_false[bit])
 
     # Lookahead over bits 5 to 9: group carries from a zero carry in, and
     # the inverted group propagates as OR of (!x & !m) terms
@@ -537,8 +569,8 @@ def main():
                                                               "C1": x_false[9], "C2": m_false[9]})
     carry_false[7] = patch.gate("solder_lookahead", cell("OA21x2"), {"A1": kill_56, "A2": carry_false[5],
                                                                     "B": groups[6]})
-    carry_false[8] = majority(x_false[7], m_false[7], carry_false[7])
-    carry_false[9] = majority(x_false[8], m_false[8], carry_false[8])
+    carry_false[8] = majority(span[7], m_false[7], carry_false[7])
+    carry_false[9] = majority(span[8], m_false[8], carry_false[8])
     carry_10 = patch.gate("solder_lookahead", cell("OA31x2"), {"A1": kill_56, "A2": kill_79,
                                                               "A3": carry_false[5], "B1": groups[9]})
 
@@ -547,23 +579,23 @@ def main():
         outputs = patch.gate("solder_sum", cell("FAx1"), {"A": x_high(bit), "B": m_false[bit],
                                                           "CI": carry_false[bit]})
         sum_false[bit] = outputs["SN"]
-    half = patch.gate("solder_sum", cell("XNOR2x2"), {"A": x_false[9], "B": m_false[9]})
+    half = patch.gate("solder_sum", cell("XNOR2x2"), {"A": span[9], "B": m_false[9]})
     sum_false[9] = patch.gate("solder_sum", cell("XNOR2x2"), {"A": half, "B": carry_false[9]})
 
     # High sums: the inverted carry into bit i is !c10 | !x10 | ... | !x(i-1)
-    sum_false[10] = patch.gate("solder_sum", cell("XNOR2x2"), {"A": x_false[10], "B": carry_10})
+    sum_false[10] = patch.gate("solder_sum", cell("XNOR2x2"), {"A": span[10], "B": carry_10})
     into = {}
     for bit in range(11, 15):
-        terms = [carry_10] + [x_false[low] for low in range(10, bit)]
+        terms = [carry_10] + [span[low] for low in range(10, bit)]
         into[bit] = patch.gate("solder_increment", cell(f"OR{len(terms)}x1" if len(terms) > 2 else "OR2x2"),
                                dict(zip("ABCDE", terms)))
-    prefix = patch.gate("solder_increment", cell("OR5x1"), dict(zip("ABCDE", [x_false[low] for low in range(10, 15)])))
+    prefix = patch.gate("solder_increment", cell("OR5x1"), dict(zip("ABCDE", [span[low] for low in range(10, 15)])))
     for bit in range(15, 19):
         if bit > 15:
-            prefix = patch.gate("solder_increment", cell("OR2x2"), {"A": prefix, "B": x_false[bit - 1]})
+            prefix = patch.gate("solder_increment", cell("OR2x2"), {"A": prefix, "B": span[bit - 1]})
         into[bit] = patch.gate("solder_increment", cell("OR2x2"), {"A": carry_10, "B": prefix})
     for bit in range(11, 18):
-        sum_false[bit] = patch.gate("solder_sum", cell("XNOR2x2"), {"A": x_false[bit], "B": into[bit]})
+        sum_false[bit] = patch.gate("solder_sum", cell("XNOR2x2"), {"A": span[bit], "B": into[bit]})
     sum_false[18] = into[18]
     total = [patch.value(sum_false[bit]) ^ MASK for bit in range(19)]
     for vector in range(WIDTH):
