@@ -138,6 +138,20 @@ pieces:
 	$(call run_views,$(ORFS_RESULTS)/6_final.odb,$(BUILD)/final/$(LEVEL).spef,$(PIECES_DIR)/views,$(PIECES_DIR)/work)
 	grep -c RECT $(PIECES_DIR)/views/$(LEVEL).lef
 
+# Hand-off views of the base revision at both levels: routed database (and
+# its DEF), GDS, abstract, Liberty and SPEF at SS, TT and FF, netlist and the
+# SDC of each mode, each from the level's final layout and its whole
+# sign-off run, which must have passed. Run `make signoff` first.
+HANDOFF ?= build/handoff
+.PHONY: handoff
+handoff:
+	$(MAKE) --no-print-directory top-views
+	for level in ebe_lane ebe_top; do \
+	  $(PYTHON) scripts/handoff.py --revision base --level $$level --build build/$$level \
+	    --signoff build/signoff/$$level --database build/$$level/orfs/results/asap7/$$level/base/6_final.odb \
+	    --out $(HANDOFF)/base/$$level || exit 1; \
+	done
+
 # Shorthands for each level
 lane-%: FORCE
 	@$(MAKE) --no-print-directory LEVEL=ebe_lane $*
@@ -297,6 +311,7 @@ FLOW_FILES += $(LANE_LEF) $(LANE_SLOW_LIB) $(LANE_FAST_LIB) $(LANE_ABSTRACT)/ebe
 CHECK_LEFS += $(LANE_LEF)
 TIMING_LIBS += $(LANE_SLOW_LIB)
 TIMING_LIBS_FF += $(LANE_FAST_LIB)
+TIMING_LIBS_TT += $(LANE_ABSTRACT)/ebe_lane_tt.lib
 
 .PHONY: bumps early-placed
 

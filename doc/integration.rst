@@ -6,7 +6,7 @@ Fellah-EBE comes to you as one hardened block, ``ebe_top``, which contains ``LAN
 What you receive
 ----------------
 
-Every view is built by the Makefile from a checkout of the repository, for the base revision and for the changed revision (Specification, Late change), at lane level and at top level.
+Every view is built by the Makefile from a checkout of the repository. ``make signoff`` builds both levels and signs them off, and ``make handoff`` then copies each level's views into ``build/handoff/REVISION/LEVEL`` with a manifest of their checksums and sources and the sign-off report that passed them. It refuses a level whose whole sign-off run did not end SIGNOFF PASS or whose view is missing. The base revision's views are signed off by the runs of record ``top_signoff_third``. The changed revision (Specification, Late change) is not built by ``make handoff`` yet, because its ECO is not closed.
 
 .. list-table::
    :header-rows: 1

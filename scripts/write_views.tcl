@@ -29,7 +29,7 @@ set_propagated_clock [all_clocks]
 
 # Report the registers' clock insertion behind the clk pin
 # The top matches its own registers to this figure. It is the mean over
-# every register of the rising clk arrival, midway between early and late.
+# every register on clk of the rising arrival, midway between early and late.
 set total 0.0
 set count 0
 foreach cell [all_registers -cells] {
@@ -38,7 +38,10 @@ foreach cell [all_registers -cells] {
   }
   with_output_to_variable text [list report_arrival -digits 3 [get_pins [get_full_name $cell]/CLK]]
   if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    error "write_views: no rising clk arrival at [get_full_name $cell]/CLK"
+    if {[regexp {\((\S+) \^\) r [-0-9.]+:} $text -> other]} {
+      continue
+    }
+    error "write_views: no rising clock arrival at [get_full_name $cell]/CLK"
   }
   set total [expr {$total + ($early + $late) / 2.0}]
   incr count
