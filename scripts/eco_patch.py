@@ -14,6 +14,8 @@ MASK = (1 << WIDTH) - 1
 SUFFIX = "$_SDFFE_PP0P_"
 FLOP = "SDFHx1_ASAP7_75t_L"
 RULE_FLOP = "SDFHx2_ASAP7_75t_L"
+SIZES = {"INVx1": "INVx2", "INVx2": "INVx3", "INVx3": "INVx4", "BUFx2": "BUFx3", "BUFx3": "BUFx4",
+         "SDFHx1": "SDFHx2"}
 WORDS = [0x100, 0x101, 0x102, 0x103, 0x107, 0x10b, 0x113, 0x183, 0x303, 0x003, 0x110, 0x111]
 
 
@@ -261,7 +263,7 @@ def main():
                 return net
         return address_false[bit]
 
-    low_false = {bit: buffered_false(bit) for bit in (0, 2, 3)}
+    low_false = {bit: buffered_false(bit) for bit in (0, 1, 2, 3)}
     bit_1 = patch.gate("address", cell("INVx1"), {"A": address_false[1]})
     say(f"reset {reset_true} and {reset_false}, address bit 0 {address_true[0]}, bit 1 {bit_1}, "
         f"inverted bits 0, 2 and 3 on {', '.join(low_false.values())}")
@@ -300,6 +302,7 @@ def main():
                           for load, _ in netlist.loads.get(netlist.output_net(gate), []))}
     either = {}
     changed = 0
+    low_word = patch.gate("rule_decode", cell("NAND3x1"), {"A": address_true[0], "B": low_false[2], "C": low_false[3]})
     for gate in sorted(enable_only):
         master, pins = netlist.insts[gate]
         for pin, net in list(pins.items()):
@@ -309,9 +312,7 @@ def main():
             if sign == 0:
                 continue
             if sign not in either:
-                low = patch.gate("rule_decode", cell("NAND3x1"),
-                                 {"A": address_true[0], "B": low_false[2], "C": low_false[3]})
-                inputs = dict(zip("ABC", [low] + high_parts(rule_nets)))
+                inputs = dict(zip("ABC", [low_word] + high_parts(rule_nets)))
                 master_name = ("OR" if sign == -1 else "NOR") + f"{len(inputs)}x" + ("2" if sign == -1 else "1")
                 either[sign] = patch.gate("rule_decode", cell(master_name), inputs)
             old = patch.rewire(gate, pin, either[sign])
@@ -435,11 +436,10 @@ def main():
     read_net = find_function(patch, read_nets, read_ok, -1)
     if read_net is None:
         fail("no net of the read path carries read and not reset")
-    inputs = dict(zip("ABC", high_parts(read_nets + rule_nets) + [read_net]))
-    select_high = patch.gate("readback_decode", cell(f"NOR{len(inputs)}x1"), inputs)
-    low_103 = patch.gate("readback_decode", cell("AND4x1"), {"A": address_true[0], "B": bit_1,
-                                                             "C": low_false[2], "D": low_false[3]})
-    not_selected = patch.gate("readback_decode", cell("NAND2x2"), {"A": select_high, "B": low_103})
+    # Not selected is an OR of the rule decode's low word, bit 1 low, the
+    # high parts and no read.
+    terms = high_parts(read_nets + rule_nets) + [low_word, low_false[1], read_net]
+    not_selected = patch.gate("readback_decode", cell(f"OR{len(terms)}x2"), dict(zip("ABCDE", terms)))
     selected = read_ok & hit[0x103]
     if patch.value(not_selected) != ~selected & MASK:
         fail("the read select of 0x103 is wrong")
@@ -455,6 +455,18 @@ def main():
                 memo[net] = 1 + max([levels(other) for pin, other in pins.items()
                                      if netlist.direction(master, pin) != "output"] or [0])
         return memo[net]
+
+    def into_oai21(gate, pins):
+        """OR the term into an OAI21, on the inputs with the shallower cone."""
+        output = netlist.output_net(gate)
+        if max(levels(pins["A1"]), levels(pins["A2"])) >= levels(pins["B"]):
+            both = patch.gate("readback", cell("OA21x2"), {"A1": not_selected, "A2": stored_false,
+                                                           "B": pins["B"]})
+            patch.rewire(gate, "B", both)
+            return "on its B pin"
+        pair = patch.gate("readback", cell("OA22x2"), {"A1": pins["A1"], "A2": pins["A2"],
+                                                       "B1": not_selected, "B2": stored_false})
+        return fold(gate, "NAND2x1", {"A": pair, "B": pins["B"]}, output)
 
     def fold(driver, master, pins, output):
         """Swap the driver in place where there is room, else replace it by a new gate."""
@@ -483,23 +495,24 @@ def main():
             how = fold(driver, "OAI22x1", {"A1": pins["A"], "A2": pins["B"], "B1": stored_false,
                                            "B2": not_selected}, d)
         elif single and kind.startswith("NAND2"):
-            either = patch.gate("readback", cell("OR2x2"), {"A": not_selected, "B": stored_false})
-            how = fold(driver, "NAND3x1", {"A": pins["A"], "B": pins["B"], "C": either}, d)
-        elif single and kind.startswith("OAI21"):
-            # The new term joins the inputs with the shallower cone, so that
-            # the deeper ones keep a single gate to the flop.
-            if max(levels(pins["A1"]), levels(pins["A2"])) >= levels(pins["B"]):
-                both = patch.gate("readback", cell("OA21x2"), {"A1": not_selected, "A2": stored_false,
-                                                               "B": pins["B"]})
-                patch.rewire(driver, "B", both)
-                how = "on its B pin"
+            if layout is not None and layout.room(driver, cell("NAND3x1")):
+                either = patch.gate("readback", cell("OR2x2"), {"A": not_selected, "B": stored_false})
+                how = fold(driver, "NAND3x1", {"A": pins["A"], "B": pins["B"], "C": either}, d)
             else:
-                pair = patch.gate("readback", cell("OA22x2"), {"A1": pins["A1"], "A2": pins["A2"],
-                                                               "B1": not_selected, "B2": stored_false})
-                how = fold(driver, "NAND2x1", {"A": pair, "B": pins["B"]}, d)
-        elif single and kind.startswith("AO21"):
-            term = patch.gate("readback", cell("NOR2x1"), {"A": not_selected, "B": stored_false})
-            how = fold(driver, "AO211x2", {"A1": pins["A1"], "A2": pins["A2"], "B": pins["B"], "C": term}, d)
+                # No room for a NAND3: the term joins the shallower input.
+                pin = "A" if levels(pins["A"]) <= levels(pins["B"]) else "B"
+                both = patch.gate("readback", cell("OA21x2"), {"A1": not_selected, "A2": stored_false,
+                                                               "B": pins[pin]})
+                patch.rewire(driver, pin, both)
+                how = f"on its {pin} pin"
+        elif single and kind.startswith("OAI21"):
+            how = into_oai21(driver, pins)
+        elif single and kind.startswith("AO21") and pins["B"] in netlist.driver \
+                and netlist.insts[netlist.driver[pins["B"]][0]][0].startswith("OAI21") \
+                and len(netlist.loads[pins["B"]]) == 1:
+            # An OAI21 feeds the OR term alone, so the term goes in there.
+            inner = netlist.driver[pins["B"]][0]
+            how = f"in {inner}, which feeds its B pin, " + into_oai21(inner, netlist.insts[inner][1])
         else:
             inverse = patch.gate("readback", cell("INVx1"), {"A": d})
             new_d = patch.new_net(f"eco_readback_{bit}_d")
@@ -519,9 +532,8 @@ def main():
     # the inverted carry), with a lookahead over bits 5 to 9 that gives carry
     # 7 and carry 10 early. Bits 1 to 8 sum in a full adder whose carry output
     # is left open, bit 9 in two XNORs. Bits 10 to 18 add carry 10 to the span
-    # end through wide ORs of the inverted bits, so that carry 10 passes two
-    # gates to each flop. The span end's QN nets take the MAJ cells' light
-    # A pins.
+    # end through wide ORs of the inverted bits, bits 15 to 18 behind the OR
+    # of bit 14, so that carry 10 passes at most two ORs and an XNOR.
     x_false = {bit: qn(netlist, out_data[bit]) for bit in range(20)}
     x_true = {}
 
@@ -587,13 +599,10 @@ def main():
     into = {}
     for bit in range(11, 15):
         terms = [carry_10] + [span[low] for low in range(10, bit)]
-        into[bit] = patch.gate("solder_increment", cell(f"OR{len(terms)}x1" if len(terms) > 2 else "OR2x2"),
-                               dict(zip("ABCDE", terms)))
-    prefix = patch.gate("solder_increment", cell("OR5x1"), dict(zip("ABCDE", [span[low] for low in range(10, 15)])))
+        into[bit] = patch.gate("solder_increment", cell(f"OR{len(terms)}x2"), dict(zip("ABCDE", terms)))
     for bit in range(15, 19):
-        if bit > 15:
-            prefix = patch.gate("solder_increment", cell("OR2x2"), {"A": prefix, "B": span[bit - 1]})
-        into[bit] = patch.gate("solder_increment", cell("OR2x2"), {"A": carry_10, "B": prefix})
+        terms = [into[14]] + [span[low] for low in range(14, bit)]
+        into[bit] = patch.gate("solder_increment", cell(f"OR{len(terms)}x2"), dict(zip("ABCDE", terms)))
     for bit in range(11, 18):
         sum_false[bit] = patch.gate("solder_sum", cell("XNOR2x2"), {"A": span[bit], "B": into[bit]})
     sum_false[18] = into[18]
@@ -631,8 +640,26 @@ def main():
                 enables[fixed] = pins[pin]
     if set(enables) != {"hold", "load"}:
         fail("cannot tell SPACE_LIMIT's hold enable from its load enable")
-    hold_false = patch.gate("solder_enable", cell("INVx3"), {"A": enables["hold"]})
-    load_false = patch.gate("solder_enable", cell("INVx3"), {"A": enables["load"]})
+    # Take the inverted enables from the base's own inverters where they
+    # exist, one size up where the row has room. Both have over 140 ps to
+    # spare at SS, so 19 more loads on each cost nothing that matters.
+    inverted = {}
+    for kind in ("hold", "load"):
+        target = ~patch.value(enables[kind]) & MASK
+        for net in netlist.buffered(enables[kind], inverters=True)[1:]:
+            if patch.polarity(net, target) == 1 and net in netlist.driver:
+                inverted[kind] = net
+                driver = netlist.driver[net][0]
+                master, pins = netlist.insts[driver]
+                stem = master.split("_")[0]
+                if stem in SIZES and layout is not None and layout.room(driver, cell(SIZES[stem])):
+                    layout.claim(driver, cell(SIZES[stem]))
+                    patch.swap(driver, cell(SIZES[stem]), pins)
+                    say(f"{kind} enable inverter {driver} {stem} to {SIZES[stem]}")
+                break
+        else:
+            inverted[kind] = patch.gate("solder_enable", cell("INVx3"), {"A": enables[kind]})
+    hold_false, load_false = inverted["hold"], inverted["load"]
     hold = patch.value(enables["hold"])
     load = patch.value(enables["load"])
     say(f"SPACE_LIMIT hold enable {enables['hold']}, load enable {enables['load']}")
@@ -825,8 +852,6 @@ def main():
     # Bits 0 to 9 lead the loop and the base adders, so each of their buffer
     # nets that gained loads gets its driver one size up, and their flops
     # SDFHx2, where the row has room at the cell's own origin.
-    sizes = {"INVx1": "INVx2", "INVx2": "INVx3", "INVx3": "INVx4", "BUFx2": "BUFx3", "BUFx3": "BUFx4",
-             "SDFHx1": "SDFHx2"}
     upsized = []
     for bit in range(10):
         flop = out_data[bit]
@@ -836,12 +861,12 @@ def main():
             driver = netlist.driver[net][0]
             master, pins = netlist.insts[driver]
             stem = master.split("_")[0]
-            if driver.startswith("eco_") or stem not in sizes or layout is None:
+            if driver.startswith("eco_") or stem not in SIZES or layout is None:
                 continue
-            if layout.room(driver, cell(sizes[stem])):
-                layout.claim(driver, cell(sizes[stem]))
-                patch.swap(driver, cell(sizes[stem]), pins)
-                upsized.append(f"{driver} {stem} to {sizes[stem]}")
+            if layout.room(driver, cell(SIZES[stem])):
+                layout.claim(driver, cell(SIZES[stem]))
+                patch.swap(driver, cell(SIZES[stem]), pins)
+                upsized.append(f"{driver} {stem} to {SIZES[stem]}")
     say(f"span end drivers one size up: {', '.join(upsized) or 'none'}")
 
     # Stitch each new flop after its twin in the twin's chain

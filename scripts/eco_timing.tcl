@@ -69,6 +69,10 @@ if {[llength $new_ends]} {
     [get_full_name [get_property $path endpoint]]]
 }
 
+# Count slew and load limits of the libraries
+puts [format "eco_timing: %s %s slew limit misses %d, load limit misses %d" $mode $corner \
+  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+
 if {$mode ne "func" || $corner ne "SS"} {
   exit
 }
