@@ -255,7 +255,8 @@ def main():
     # Read the address from buffered nets
     # A flop's own QN drives one buffer in the base, and a load on it slows
     # every read path behind that buffer. Bit 1's buffered net leads the
-    # lane's slowest read path, so bit 1 gets an inverter of its own.
+    # lane's slowest read path, so bit 1 gets an inverter of its own, placed
+    # on the flop to keep the QN wire short.
     def buffered_false(bit):
         target = ~a[bit] & MASK
         for net in netlist.buffered(address_false[bit], inverters=True)[1:]:
@@ -265,6 +266,7 @@ def main():
 
     low_false = {bit: buffered_false(bit) for bit in (0, 1, 2, 3)}
     bit_1 = patch.gate("address", cell("INVx1"), {"A": address_false[1]})
+    patch.near(netlist.driver[bit_1][0], address[1])
     say(f"reset {reset_true} and {reset_false}, address bit 0 {address_true[0]}, bit 1 {bit_1}, "
         f"inverted bits 0, 2 and 3 on {', '.join(low_false.values())}")
 

@@ -42,9 +42,26 @@ proc summary {side} {
   return [format "worst %+.1f ps, total %.1f ps, %d endpoints failing" $worst $total $failing]
 }
 set sides [expr {$corner eq "SS" ? {max min} : {min}}]
+set failed {}
 foreach side $sides {
   set check [expr {$side eq "max" ? "setup" : "hold"}]
   puts "eco_timing: $mode $corner $check [summary $side]"
+  if {[sta::worst_slack_cmd $side] < 0} {
+    lappend failed $check
+  }
+}
+
+# Report the tree's latency at the registers, early and late averaged
+if {$mode eq "func"} {
+  set latencies {}
+  foreach pin [all_registers -clock_pins -edge_triggered] {
+    if {![string match fakeram* [get_property [$pin instance] ref_name]]} {
+      lappend latencies [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
+    }
+  }
+  puts [format "eco_timing: %s %s clock %d registers from %.1f to %.1f ps, mean %.1f ps" $mode $corner \
+    [llength $latencies] [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies] \
+    [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]]
 }
 
 # List the worst endpoints of each side
@@ -70,10 +87,25 @@ if {[llength $new_ends]} {
 }
 
 # Count slew and load limits of the libraries
-puts [format "eco_timing: %s %s slew limit misses %d, load limit misses %d" $mode $corner \
-  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+set slews [sta::max_slew_violation_count]
+set loads [sta::max_capacitance_violation_count]
+puts "eco_timing: $mode $corner slew limit misses $slews, load limit misses $loads"
+if {$slews || $loads} {
+  lappend failed "slew or load limits"
+}
 
+# Stop here but at SS in the functional mode
+# The patch's paths are reported in full below before any verdict.
+proc verdict {} {
+  global mode corner failed
+  if {[llength $failed]} {
+    puts "eco_timing: FAIL, $mode $corner misses [join $failed {, }]"
+    exit 1
+  }
+  puts "eco_timing: $mode $corner pass"
+}
 if {$mode ne "func" || $corner ne "SS"} {
+  verdict
   exit
 }
 
@@ -114,7 +146,11 @@ set reports {
   loop {u_merger.in_ready*/D u_merger.reopened*/D u_merger.emit_valid*/D u_merger.winding*/D}
 }
 foreach {name patterns} $reports {
-  puts "eco_timing: path into $name"
-  report_checks -path_delay max -to [get_pins -quiet $patterns] \
-    -fields {fanout cap slew} -digits 1
+  set ends [get_pins -quiet $patterns]
+  if {[llength $ends]} {
+    puts "eco_timing: path into $name"
+    report_checks -path_delay max -to $ends -fields {fanout cap slew} -digits 1
+  }
 }
+
+verdict

@@ -156,8 +156,9 @@ proc neighbours_centre {cell} {
   list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
 }
 
-# A flop or a copied compare gate starts on its twin in the base, and a
-# gate that takes a removed one's place starts where that one stood.
+# A flop, a copied compare gate or a buffer of a base flop starts on the
+# base cell that the patch names, and a gate that takes a removed one's
+# place starts where that one stood.
 set fixed_targets {}
 foreach pair [concat $new_flops $near] {
   lassign $pair cell twin
