@@ -1,166 +1,265 @@
 Lane ECO trial: solder-mask minimum space
 =========================================
 
-The late change was built once as an ECO on a copy of the routed base lane
+The late change was built as an ECO on a copy of the routed base lane
 (``6_final.odb`` of the base build, 74,443 instances with fill), with the
-stage in ``flow/ebe_lane_eco/``. The patch routes clean and its next-state
-check passes, but the layout misses setup at SS by 844 ps, and the merger loop
-misses by 66 ps. The trial therefore answers findings L12, L13 and L18 of the
-design review's Late change section, and it leaves L1 and L2 open.
+stage in ``flow/ebe_lane_eco/``. The first trial routed clean but missed setup
+at SS by 844 ps. The base database has been rebuilt since, so the trial was run
+again on a fresh copy, and it gave the same figures (149 cells added, -844.2
+ps). Six rounds of fixes then brought the ECO to 150 cells added and none
+moved, with setup met at SS (+3.1 ps), hold met at SS and FF in both modes,
+and a clean route. The figures below are from ``make lane-eco``, run with the
+target and tool calls given in the stage's README.
+
+Counting
+--------
+
+A new instance counts as added, and a base cell counts as moved when its
+origin or orientation changes. A base cell that keeps its origin and takes
+another master counts as neither, and neither does a removed base cell. The
+final ECO adds 150 cells, moves none, removes 5 and changes 19 base cells in
+place, so the count with the cells changed in place would be 169.
 
 What was built
 --------------
-
-The patch is made at the nets (finding L13). No fan-in cone is copied from a
-new netlist, and no base cell moves or changes master. Seven base gates are
-removed, each one left without loads or folded into a new gate.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Added
+     - Changed in place
      - Removed
-   * - ``min_space_solder``, 10 flops with their OAI22 load gates and 2 decode gates
+   * - ``min_space_solder``, 10 SDFHx2 with OAI22 load gates, 2 load decode gates
      - 22
      -
-   * - Rule gate enable, 0x101 or 0x103 in place of 0x101
-     - 2
      -
-   * - ``min_width`` load on 0x101 alone, 15 pins moved to new decode nets
-     - 4
+   * - Inverter of address bit 1 for the new decodes, on its flop
+     - 1
      -
-   * - Read-back of 0x103, 3 decode gates and 14 gates on the 10 bits
-     - 17
-     - 4 INVx1, 2 NOR2x1
-   * - ``solder_limit``, 19 flops, 19 OAI22 load gates and 2 enable inverters
-     - 40
      -
-   * - Span end plus ``MIN_SPACE_SOLDER`` (9 FAx1, 18 gates, 9 inverters)
-     - 36
+   * - Rule gate enable for 0x103, and ``min_width`` on 0x101 alone
+     - 6
      -
-   * - Second gap compare, a copy of the base compare on ``solder_limit``
+     -
+   * - Read-back of 0x103: one OR5 for "not selected", and the term ORed into
+       each bit's D driver (4 OAI21 in place of inverters, 4 OA21/OA22/OR2)
+     - 9
+     - 4 (NOR2 to OAI22 twice, NAND2 to NAND3, OAI21 to NAND2)
+     - 4 INVx1
+   * - ``solder_limit``, 19 SDFHx1 with OAI22 load gates on the base's own
+       inverted enables
+     - 38
+     - 1 (INVx2 to INVx3)
+     -
+   * - Span end plus ``MIN_SPACE_SOLDER``
+     - 44
+     -
+     -
+   * - Second gap compare, a copy of the base compare
      - 26
      -
-   * - Select by class bit 0 (OA33x2) and the class bit's inverter
-     - 2
+     -
+   * - Select by class bit 0: class inverter, two OR4 of the class bit with
+       the emit terms, one OA33 for ``reopened``
+     - 4
+     - 1 (OR5 to OA33x2)
      - 1 OR2x2
+   * - Span end drivers of bits 0 to 9, one size up
+     -
+     - 13 (9 inverters, 4 flops to SDFHx2)
+     -
    * - Total
-     - 149
-     - 7
+     - 150
+     - 19
+     - 5
 
-Each new flop is clocked from an existing net: ``min_space_solder`` from the
-rule gate's output (20 sinks before, 30 after) and ``solder_limit`` from the
-nearest leaf with room (``clknet_leaf_90_clk`` +10 to 29 sinks, ``_94_`` +5 to
-24, ``_93_`` +3 to 21, ``_95_`` +1 to 19, against 55 on the largest leaf). Each
-flop is stitched into its twin's chain right after it (finding L11), with its
-twin's scan enable net.
+The sum has a ripple of MAJx3 cells for the inverted carries of bits 1 to 9
+(MAJ of inverted inputs is the inverted carry), and a lookahead over bits 5 to
+9 that gives carries 7 and 10 (group carries from a zero carry in, OA21 and
+OA31 to join them). Bits 1 to 8 sum in full adders, bit 9 in two XNORs, and
+bits 10 to 18 add carry 10 through wide ORs of the inverted span end, bits 15
+to 18 behind the OR of bit 14. The span end register (``u_resort.out_data``)
+and ``min_space_solder`` launch it, and its slowest path reaches
+``solder_limit[17]`` through ten gates, the load gate included.
+
+Legalization moved the new cells 1.47 um on average and at most 6.69 um
+(``eco_solder_carry_4``), 42 of them more than 2 um. The new flops went on
+``clknet_leaf_90_clk`` (+10, now 29 sinks), ``_94_`` (+5, 24), ``_93_`` (+3,
+21) and ``_95_`` (+1, 19), against 55 on the largest leaf, and each is
+stitched after its twin.
 
 .. code-block:: text
 
-   eco_check: cells added 149, moved 0, resized 0, removed 7
+   eco_check: cells added 150, moved 0, given another master in place 19, removed 5
+   eco_check: counted against the budget: 150 (added and moved); 169 with the cells changed in place
    eco_check: logic: 7810 register and clock gate inputs compared over 512 random states
-   eco_check: scan base: chains of 1934, 1934, 1934, 1934 flops, 7736 scan flops
    eco_check: scan ECO: chains of 1934, 1938, 1959, 1934 flops, 7765 scan flops
    eco_check: pass
-   eco: 277 nets touched, 125 wires taken out
-   [INFO DRT-0199]   Number of violations = 0.
+   eco: legalization moved the new cells 1.47 um on average, at most 6.69 um (eco_solder_carry_4), 42 over 2 um
+   eco: 304 nets touched, 150 wires taken out
+   eco_timing: func SS setup worst +3.1 ps, total 0.0 ps, 0 endpoints failing
+   eco_timing: func SS clock 7765 registers from 202.8 to 224.9 ps, mean 213.8 ps
+   eco_timing: func SS slew limit misses 0, load limit misses 0
+   eco_timing: func FF hold worst +7.0 ps, total 0.0 ps, 0 endpoints failing
+   eco_timing: shift FF hold worst +7.0 ps, total 0.0 ps, 0 endpoints failing
 
-Legalization moved 31 new cells more than 12 rows from their targets (up to
-8.2 um), because the merger's padding is the only free room there. The router
-took 53, 7, 1 and then 0 violations. The ECO's DEF is the same in two runs, and
-the GDS was streamed with the lane flow's own ``do-gds``.
+The router reported no violations after its fourth pass (49, 6, 2, 0).
 
 Before and after
 ----------------
 
-Both layouts were timed with OpenROAD's extraction and the lane's own
-constraints (``routed_timing.tcl``), and the loop with ``eco_loop_timing.tcl``
-(worst path from a merger register or ``u_resort.out_data`` into each group).
+Both layouts were timed with ``eco_timing.tcl`` (OpenROAD's extraction and
+the lane's constraints, one session for each mode and corner). A loop figure
+is the worst path from a merger register or ``u_resort.out_data`` into the
+group.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Base
+     - Trial, rerun
      - ECO
-   * - func SS setup, worst (ps)
-     - +10.1
-     - -844.2
-   * - func SS setup, total (ps) and endpoints failing
-     - 0.0, 0
-     - -9460.4, 27
+   * - Cells added, moved
+     -
+     - 149, 0
+     - 150, 0
+   * - func SS setup, worst (ps) and endpoints failing
+     - +10.1, 0
+     - -844.2, 27
+     - +3.1, 0
+   * - Worst ``cfg_rdata`` setup (ps)
+     - +45.8
+     - -159.2
+     - +18.2
    * - func SS hold, worst (ps)
      - +26.4
      - +25.4
+     - +25.5
    * - func FF hold, worst (ps)
      - +8.5
+     - +7.0
      - +7.0
    * - shift SS hold and FF hold, worst (ps)
      - +23.5, +9.0
      - +23.1, +7.0
+     - +23.5, +7.0
    * - Loop into ``in_ready`` (ps)
      - +78.9
      - -66.1
+     - +26.7
    * - Loop into ``reopened`` (ps)
      - +154.7
      - +44.4
+     - +71.1
    * - Loop into ``emit_valid`` (ps)
      - +105.4
      - -39.7
+     - +56.1
    * - Loop into ``winding`` (ps)
      - +55.6
      - +54.0
+     - +57.7
    * - Loop into the span registers (ps)
      - +37.8
      - -1.0
+     - +24.5
    * - Merger registers to merger registers (ps)
      - +87.7
      - +17.4
-   * - Router violations
+     - +69.3
+   * - Register clock latency at SS, min to max (ps)
+     - 202.7 to 224.3
+     -
+     - 202.8 to 224.9
+   * - Slew and load limit misses, every mode and corner
      - 0
+     -
      - 0
 
-Why it fails
-------------
+How it got there
+----------------
 
-The failing endpoints are bits 3 to 18 of ``solder_limit`` (-844 to -6 ps),
-eight bits of ``u_config.cfg_rdata`` (-159 to -77 ps), ``in_ready``,
-``emit_valid`` and ``width_ok``. The sum is a ripple of FAx1 cells, and each carry takes 82
-to 128 ps at SS with slews of 115 to 200 ps, so the ninth carry arrives at
-1,313 ps. A lookahead carry on MAJx2 cells and an increment whose carries are
-decoded in parallel from the span end would bring the sum within the cycle,
-for about 10 more cells.
+Each round was run by hand in ``build/eco_lane/`` with the stage's scripts,
+and the worst paths at SS were read before the next.
 
-The loop path runs through the copied compare, 12 complex gates like the base
-compare's, then the OA33 select (52 ps) and the base OR5. It starts at
-``u_resort.out_data[0]``, whose QN net now drives 5 loads with a 97 ps slew,
-and whose inverter drives 5 with 82 ps. The copy also sits up to 8 um off its
-target. Buffering the span end's bits for the new logic (about 18 buffers)
-would give the base compare its old loads back, and the select would need a
-stronger cell or a place next to the OR5. The read-back misses because the
-decode of 0x103 drives ten gates from one NAND2x2, and the base read path
-already has little room.
+.. list-table::
+   :header-rows: 1
 
-With these fixes the patch comes to roughly 175 cells, over the 150 that the
-requirements allow. The largest items to cut are the second compare (26) and
-the adder (36). The compare's copy could share its span end terms with the
-base compare, and the adder could share the base's sum of the span end and the
-selected threshold, if the select by class were taken ahead of the one sum.
-That change moves the select into the loop and needs a new look at finding L1.
+   * - Round
+     - Added
+     - SS setup (ps)
+     - What the paths showed, and the fix that followed
+   * - 1
+     - 160
+     - -140.7
+     - The new sum met timing (+5.5 ps). Address bit 1's QN went from one
+       load to five (67 to 121 ps), which slowed every read path. The
+       inverter of span end bit 1 went from 8 loads to 12 (99 ps, 161 ps
+       slew), which cost the loop 60 ps and the base adders 57 ps. The
+       read-back gates were legalized away from the inverters they replaced.
+       Fix: the new decodes read buffered address nets and an inverter of
+       their own for bit 1, a replacement gate starts where the removed one
+       stood, and the span end drivers of bits 0 to 9 go one size up where
+       the row has room.
+   * - 2
+     - 160
+     - -56.7
+     - The read-back term sat on the deeper input of the OAI21 that drives
+       ``cfg_rdata[4]``. Span end bit 3's QN carried 10.0 fF against 4.6 in
+       the base (``width_ok`` -10.5 ps). Fix: the term goes on the shallower
+       input, and the sum reads buffered inverted span end nets for bits 2 and
+       up.
+   * - 3
+     - 160
+     - -31.5
+     - The lookahead's bit 5 read a buffered net three inverters deep (10
+       loads, 86 ps). Fix: the lookahead reads the flops' QN.
+   * - 4
+     - 160
+     - +5.0
+     - Timing closed. The sum's high bits kept 73 ps through carry 10.
+   * - 5
+     - 153
+     - -5.3
+     - Cut to 153: one OR5 decodes the 0x103 read (-2), the read-back term
+       goes on a NAND2's shallower input where a NAND3 has no room (-1), and
+       bits 15 to 18 take the OR of bit 14 (-4). Its OR5x1 drove five loads
+       in 75 ps. Fix: the ORs become x2.
+   * - 6
+     - 150
+     - +3.0
+     - The load gates take the base's inverted hold and load enables (-2,
+       both had over 140 ps to spare), and the bit 2 term goes into the OAI21
+       that feeds its AO21 (-1). The inverter of address bit 1 lay far from
+       its flop (QN 5.2 fF, 94 ps, ``cfg_rdata[6]`` +1.4 ps in the make run).
+       Fix: it starts on its flop.
 
-What was not checked
---------------------
+The smallest count that closes timing is therefore 150, the budget itself.
+Round 4 shows that 160 cells close with 5 ps to spare and the simpler
+high-bit adder.
 
-- Equivalence of the ECO netlist to the changed RTL was not run. The check
-  above simulates next states over random register values and is no proof.
-  The project's equivalence script takes the RTL from the Makefile, so it
-  needs an option that points it at the changed copy from ``eco/apply.sh``.
-  Note that ``min_width`` and ``min_space_solder`` load on address bits 0 and
-  1 alone, which is equal to the changed RTL only while the rule gate's enable
-  is taken into the registers' next state.
-- Scan shift through the ECO netlist, the clock leaves' slew against the
-  limits (finding L2), antennas, DRC and LVS of the GDS, and sign-off were not
-  run.
-- The base figures are from the copy that the stage read, not from the base
-  build's own reports, which were made on an earlier database.
+What failed or went unchecked
+-----------------------------
+
+- The SS margin is small: +3.1 ps into ``solder_limit[17]`` through the
+  lookahead, and the ``cfg_rdata`` paths keep +18.2 ps against +45.8 in the
+  base. Detailed routing is not repeatable with four threads: the same patch
+  gave +3.0 ps in one run and +1.4 ps in another.
+- FF hold fell from +8.5 to +7.0 ps. The worst path is the scan path from
+  ``u_merger.solder_limit[17]`` to ``u_merger.newest_width_limit[17]``, the
+  flop that followed its twin in the chain before the patch.
+- The loop keeps less than before (``in_ready`` +26.7 ps against +78.9), but
+  the merger-to-merger figure that the lane's 60 ps reserve applies to is
+  +69.3 ps. The lane's own ``routed_timing.tcl`` was not run on the ECO.
+- Equivalence of the ECO netlist to the changed RTL was not run, nor the
+  proof with ``MIN_SPACE_SOLDER`` tied to ``MIN_SPACE`` against the base
+  (finding L14). The check above simulates next states over random register
+  values and is no proof. The 19 cells changed in place are part of that
+  check, as every register's next state is compared.
+- Scan shift through the ECO netlist, antennas, DRC and LVS of the GDS,
+  sign-off of the lane, and the top on the ECO lane's views were not run.
+- ``eco_check.py`` was seen to fail on a copy of the ECO DEF with the OA33x2
+  moved one site (1 base cell moved, 151 over 150), and ``eco_timing.tcl`` on
+  the round 5 layout (func SS misses setup).
