@@ -144,3 +144,39 @@ EQUIV_THREADS ?= 4
 define run_equivalence
 	$(EQUIV_EXE) $(LEVEL) --netlist $(1) --threads $(EQUIV_THREADS)
 endef
+
+# Late change ECO on a copy of the routed lane
+# run_eco_base: folder holding the copy of 6_final.odb
+define run_eco_base
+	BASE_DB='$(1)/6_final.odb' BASE_NETLIST='$(1)/base.v' BASE_DEF='$(1)/base.def' \
+	$(PNR_EXE) -exit -no_init -no_splash -threads 4 flow/ebe_lane_eco/base.tcl > $(1)/base.log 2>&1 \
+	  || { tail -20 $(1)/base.log; exit 1; }
+endef
+
+# run_eco: base database, patch, results folder
+define run_eco
+	BASE_DB='$(1)' ECO_PATCH='$(2)' ECO_OUT='$(3)' FILL_CELLS='$(ECO_FILL_CELLS)' \
+	$(PNR_EXE) -exit -no_init -no_splash -threads 4 flow/ebe_lane_eco/eco.tcl > $(3)/eco.log 2>&1 \
+	  || { tail -20 $(3)/eco.log; exit 1; }
+	grep '^eco:' $(3)/eco.log
+endef
+
+# run_eco_gds: stream the ECO variant's 6_final.def
+define run_eco_gds
+	mkdir -p build/eco_lane/orfs/logs/asap7/ebe_lane/eco
+	$(call run_orfs,do-gds WORK_HOME=$(CURDIR)/build/eco_lane/orfs FLOW_VARIANT=eco LEVEL_BUILD=$(CURDIR)/build/eco_lane)
+endef
+
+# run_eco_timing: DEF, report folder
+# One session for each mode and corner; the first extracts the wires.
+define run_eco_timing
+	@for run in func:SS func:FF shift:SS shift:FF; do \
+	  mode=$${run%:*}; corner=$${run#*:}; echo "eco timing: $$mode at $$corner"; \
+	  if [ $$corner = SS ]; then libs='$(TIMING_LIBS)'; else libs='$(TIMING_LIBS_FF)'; fi; \
+	  FLOW_HOME='$(FLOW_HOME)' LEFS='$(CHECK_LEFS)' LIBS="$$libs" DEF_IN='$(1)' SPEF='$(2)/routed.spef' \
+	  SDC="constraints/$(LEVEL)_$$mode.sdc" MODE=$$mode CORNER=$$corner \
+	  $(OPENROAD_EXE) -exit -no_init -no_splash -threads 4 scripts/eco_timing.tcl > $(2)/$${mode}_$$corner.log 2>&1 \
+	    || { grep '^eco_timing' $(2)/$${mode}_$$corner.log; exit 1; }; \
+	done
+	@grep -h '^eco_timing' $(2)/func_SS.log $(2)/func_FF.log $(2)/shift_SS.log $(2)/shift_FF.log | tee $(2)/timing.txt
+endef
