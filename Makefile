@@ -152,6 +152,69 @@ handoff:
 	    --out $(HANDOFF)/base/$$level || exit 1; \
 	done
 
+# Late change as an ECO on a copy of the routed lane (make lane-eco): the
+# patch at the nets, legalized with every base cell locked, routed
+# incrementally and streamed, then compared with the base and timed
+ECO_LANE := build/eco_lane
+ECO_RESULTS := $(ECO_LANE)/orfs/results/asap7/ebe_lane/eco
+ECO_FILL_CELLS := $(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_L)
+
+.PHONY: eco
+eco:
+	test "$(LEVEL)" = ebe_lane
+	rm -rf $(ECO_LANE) && mkdir -p $(ECO_LANE)/base $(ECO_RESULTS) $(ECO_LANE)/timing_base $(ECO_LANE)/timing_eco
+	cp build/ebe_lane/orfs/results/asap7/ebe_lane/base/6_final.odb $(ECO_LANE)/base/
+	$(call run_eco_base,$(ECO_LANE)/base)
+	$(PYTHON) scripts/eco_patch.py --netlist $(ECO_LANE)/base/base.v --def $(ECO_LANE)/base/base.def \
+	  --platform $(PLATFORM_DIR) --out $(ECO_LANE)/patch.tcl | tee $(ECO_LANE)/patch.txt
+	$(call run_eco,$(ECO_LANE)/base/6_final.odb,$(ECO_LANE)/patch.tcl,$(ECO_RESULTS))
+	$(call run_eco_gds)
+	$(PYTHON) scripts/eco_check.py --platform $(PLATFORM_DIR) \
+	  --base-def $(ECO_LANE)/base/base.def --eco-def $(ECO_RESULTS)/6_final.def \
+	  --base-netlist $(ECO_LANE)/base/base.v --eco-netlist $(ECO_RESULTS)/6_final.v \
+	  | tee $(ECO_LANE)/check.txt
+	$(call run_eco_timing,$(ECO_LANE)/base/base.def,$(ECO_LANE)/timing_base)
+	$(call run_eco_timing,$(ECO_RESULTS)/6_final.def,$(ECO_LANE)/timing_eco)
+
+# The ECO lane's views for the top (make lane-eco-views), as the base lane's
+.PHONY: eco-views
+eco-views:
+	test "$(LEVEL)" = ebe_lane
+	rm -rf $(ECO_LANE)/abstract $(ECO_LANE)/views && mkdir -p $(ECO_LANE)/abstract $(ECO_LANE)/views
+	$(call run_views,$(ECO_RESULTS)/6_final.odb,$(ECO_LANE)/timing_eco/routed.spef,$(ECO_LANE)/abstract,$(ECO_LANE)/views)
+	cp $(ECO_RESULTS)/6_final.gds $(ECO_LANE)/abstract/ebe_lane.gds
+	cp $(ECO_RESULTS)/6_final.v $(ECO_LANE)/abstract/ebe_lane.v
+
+# The changed revision's top (make top-eco-gds): the base top's layout, streamed
+# again with the ECO lane's GDS in place of the base lane's
+ECO_TOP := build/eco_top
+ECO_TOP_RESULTS := $(ECO_TOP)/orfs/results/asap7/ebe_top/eco
+.PHONY: eco-gds
+eco-gds:
+	test "$(LEVEL)" = ebe_top
+	rm -rf $(ECO_TOP) && mkdir -p $(ECO_TOP_RESULTS) $(ECO_TOP)/orfs/logs/asap7/ebe_top/eco $(ECO_TOP)/final
+	cp $(ORFS_RESULTS)/6_final.def $(ORFS_RESULTS)/6_final.odb $(ORFS_RESULTS)/6_final.v $(ECO_TOP_RESULTS)/
+	$(call run_orfs,do-gds WORK_HOME=$(CURDIR)/$(ECO_TOP)/orfs FLOW_VARIANT=eco LEVEL_BUILD=$(CURDIR)/$(ECO_TOP) \
+	  LANE_ABSTRACT=$(CURDIR)/$(ECO_LANE)/abstract)
+	cp $(ECO_TOP_RESULTS)/6_final.gds $(ECO_TOP)/final/ebe_top.gds
+	cp $(BUILD)/final/ebe_top.def $(ECO_TOP)/final/ebe_top.def
+	grep -q '$(ECO_LANE)/abstract/ebe_lane.gds' $(ECO_TOP)/orfs/logs/asap7/ebe_top/eco/6_1_merge.log \
+	  || { echo "eco-gds: FAIL, the merge did not read the ECO lane's GDS"; exit 1; }
+
+# The changed revision's copy of the sources (make eco-tree): its RTL, model,
+# cases and runs from the patches in eco/, the project's flow and checks, its
+# own lane sign-off configuration, and the synthesis of its RTL. Its lane is
+# signed off from there, on the ECO's layout (make lane-eco first):
+#   cd build/eco_tree && signoff run signoff/ebe_lane.toml --record
+ECO_TREE := build/eco_tree
+.PHONY: eco-tree
+eco-tree:
+	rm -rf $(ECO_TREE) && mkdir -p $(ECO_TREE)
+	eco/make_changed.sh $(ECO_TREE)
+	cp -r constraints flow scripts tools signoff doc Makefile $(ECO_TREE)/
+	cp eco/signoff/ebe_lane.toml eco/signoff/ebe_top.toml $(ECO_TREE)/signoff/
+	$(MAKE) -C $(ECO_TREE) --no-print-directory lane-synth
+
 # Shorthands for each level
 lane-%: FORCE
 	@$(MAKE) --no-print-directory LEVEL=ebe_lane $*

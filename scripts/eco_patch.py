@@ -406,7 +406,7 @@ def main():
     rule_clock = netlist.insts[min_space[0]][1]["CLK"]
     solder = {}
     for bit in range(10):
-        name = f"u_config.min_space_solder[{bit}]{SUFFIX}"
+        name = f"u_config.min_space_solder\\[{bit}\\]{SUFFIX}"
         twin = min_space[bit]
         q = patch.new_net(f"eco_min_space_solder_{bit}_qn")
         d = patch.new_net(f"eco_min_space_solder_{bit}_d")
@@ -667,7 +667,7 @@ def main():
     say(f"SPACE_LIMIT hold enable {enables['hold']}, load enable {enables['load']}")
     limit = {}
     for bit in range(19):
-        name = f"u_merger.solder_limit[{bit}]{SUFFIX}"
+        name = f"u_merger.solder_limit\\[{bit}\\]{SUFFIX}"
         twin = space_limit[bit]
         q = patch.new_net(f"eco_solder_limit_{bit}_qn")
         d = patch.new_net(f"eco_solder_limit_{bit}_d")

@@ -28,11 +28,12 @@ name = ["rec_ready", "cfg_ack", "cfg_rdata*", "line_done", "scan_out*"]
 modes = ["func"]
 output_ns = [-0.012, 0.323]
 
-# Span port: the top's span budgets and 40 ps for its wire to the die edge
+# Span port: the top's span budgets and 40 ps for its wire to the die edge;
+# span_ready also takes the top's clock derates each way
 [[timing.port]]
 name = ["span_ready"]
 modes = ["func"]
-input_ns = [0.0, 0.340]
+input_ns = [-0.020, 0.380]
 
 [[timing.port]]
 name = ["span_valid", "span_data*"]
