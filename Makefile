@@ -61,22 +61,66 @@ help:
 ci:
 	scripts/ci.sh
 
-# Sign-off of every level from a clean checkout: the lane to GDS and views,
-# then the top on them, each with a whole sign-off run, then the project's
-# own scripts. Every step runs, and the target fails if any of them failed.
+# Sign-off of every level of both revisions from a clean checkout: the base
+# revision's lane to GDS and views, then its top on them, each with a whole
+# sign-off run, then the project's own scripts; then the changed revision
+# (eco-signoff). Every step runs, and the target fails if any of them failed.
+# SIGNOFF_FLAGS is added to every sign-off run (make release: --release).
+SIGNOFF_FLAGS ?=
 signoff:
+	@failed=""; \
+	$(MAKE) --no-print-directory base-signoff || failed="$$failed base"; \
+	$(MAKE) --no-print-directory eco-signoff || failed="$$failed changed"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed in the revisions:$$failed"; exit 1; fi; \
+	echo "signoff: both revisions, every step passed"
+
+.PHONY: release base-signoff eco-signoff
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
+
+base-signoff:
 	$(MAKE) --no-print-directory lane-final lane-views
 	$(MAKE) --no-print-directory top-final
 	@failed=""; \
-	for step in "$(SIGNOFF_EXE) run signoff/ebe_lane.toml -j $(NUM_CORES)" \
-	            "$(SIGNOFF_EXE) run signoff/ebe_top.toml -j $(NUM_CORES)" \
+	for step in "$(SIGNOFF_EXE) run signoff/ebe_lane.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS)" \
+	            "$(SIGNOFF_EXE) run signoff/ebe_top.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS)" \
 	            "$(MAKE) --no-print-directory ir-split" "$(MAKE) --no-print-directory flat-timing" \
 	            "$(MAKE) --no-print-directory lane-scan-shift" "$(MAKE) --no-print-directory top-scan-shift" \
 	            "$(MAKE) --no-print-directory lane-equivalence" "$(MAKE) --no-print-directory top-equivalence" \
 	            "$(MAKE) --no-print-directory reset-check"; do \
-	  echo "== $$step"; $$step || failed="$$failed; $$step"; \
+	  echo "== base: $$step"; $$step || failed="$$failed; $$step"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "signoff: failed$$failed"; exit 1; fi; echo "signoff: every step passed"
+	if [ -n "$$failed" ]; then echo "signoff: base revision failed$$failed"; exit 1; fi; \
+	echo "signoff: base revision, every step passed"
+
+# The changed revision on the base revision's routed databases: the lane ECO
+# and its views, the top streamed again and timed on them, the changed copy
+# of the sources (eco-tree), and in that copy the whole sign-off run of each
+# level and every project script: the drop split, flat timing, scan shift of
+# every chain, equivalence of the ECO lane's netlist (and of the unchanged
+# top's) to the changed RTL, and the four-state reset check of the changed RTL.
+ECO_LANE_NETLIST = $(CURDIR)/$(ECO_LANE)/final/ebe_lane.v
+ECO_TOP_NETLIST = $(CURDIR)/$(ECO_TOP)/final/ebe_top.v
+eco-signoff:
+	$(MAKE) --no-print-directory lane-final lane-views top-final
+	$(MAKE) --no-print-directory lane-eco
+	$(MAKE) --no-print-directory lane-eco-views
+	$(MAKE) --no-print-directory top-eco-gds
+	$(MAKE) --no-print-directory top-eco-views
+	$(MAKE) --no-print-directory eco-tree
+	@failed=""; cd $(ECO_TREE); \
+	for step in "$(SIGNOFF_EXE) run signoff/ebe_lane.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS)" \
+	            "$(SIGNOFF_EXE) run signoff/ebe_top.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS)" \
+	            "$(MAKE) --no-print-directory ir-split" "$(MAKE) --no-print-directory flat-timing" \
+	            "$(MAKE) --no-print-directory lane-scan-shift SCAN_NETLISTS_ebe_lane=$(ECO_LANE_NETLIST)" \
+	            "$(MAKE) --no-print-directory top-scan-shift SCAN_NETLISTS_ebe_top='$(ECO_TOP_NETLIST) $(ECO_LANE_NETLIST)'" \
+	            "$(MAKE) --no-print-directory lane-equivalence EQUIV_NETLIST=$(ECO_LANE_NETLIST)" \
+	            "$(MAKE) --no-print-directory top-equivalence EQUIV_NETLIST=$(ECO_TOP_NETLIST)" \
+	            "$(MAKE) --no-print-directory reset-check"; do \
+	  echo "== changed: $$step"; eval "$$step" || failed="$$failed; $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: changed revision failed$$failed"; exit 1; fi; \
+	echo "signoff: changed revision, every step passed"
 
 # The lane bench's cycle compare, shown to fail on an RTL copy with one
 # more pipeline stage
@@ -138,10 +182,12 @@ pieces:
 	$(call run_views,$(ORFS_RESULTS)/6_final.odb,$(BUILD)/final/$(LEVEL).spef,$(PIECES_DIR)/views,$(PIECES_DIR)/work)
 	grep -c RECT $(PIECES_DIR)/views/$(LEVEL).lef
 
-# Hand-off views of the base revision at both levels: routed database (and
-# its DEF), GDS, abstract, Liberty and SPEF at SS, TT and FF, netlist and the
-# SDC of each mode, each from the level's final layout and its whole
-# sign-off run, which must have passed. Run `make signoff` first.
+# Hand-off views of both revisions at both levels: routed database (and its
+# DEF), GDS, abstract, Liberty and SPEF at SS, TT and FF, netlist and the SDC
+# of each mode, each from the level's final layout and its whole sign-off
+# run, which must have passed. Run `make signoff` first. The changed top's
+# database is the base top's, which the late change leaves as it is; its
+# GDS, netlist and views are those of the changed revision.
 HANDOFF ?= build/handoff
 .PHONY: handoff
 handoff:
@@ -151,13 +197,20 @@ handoff:
 	    --signoff build/signoff/$$level --database build/$$level/orfs/results/asap7/$$level/base/6_final.odb \
 	    --out $(HANDOFF)/base/$$level || exit 1; \
 	done
+	$(PYTHON) scripts/handoff.py --revision changed --level ebe_lane --build $(ECO_LANE) \
+	  --signoff $(ECO_TREE)/build/signoff/ebe_lane --database $(ECO_RESULTS)/6_final.odb \
+	  --out $(HANDOFF)/changed/ebe_lane
+	$(PYTHON) scripts/handoff.py --revision changed --level ebe_top --build $(ECO_TOP) \
+	  --signoff $(ECO_TREE)/build/signoff/ebe_top --database build/ebe_top/orfs/results/asap7/ebe_top/base/6_final.odb \
+	  --out $(HANDOFF)/changed/ebe_top
 
 # Late change as an ECO on a copy of the routed lane (make lane-eco): the
 # patch at the nets, legalized with every base cell locked, routed
 # incrementally and streamed, then compared with the base and timed
 ECO_LANE := build/eco_lane
 ECO_RESULTS := $(ECO_LANE)/orfs/results/asap7/ebe_lane/eco
-ECO_FILL_CELLS := $(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_L)
+# Fill of both flavours: the second gap sum is built of SLVT cells
+ECO_FILL_CELLS := $(foreach vt,L SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
 
 .PHONY: eco
 eco:
@@ -175,6 +228,11 @@ eco:
 	  | tee $(ECO_LANE)/check.txt
 	$(call run_eco_timing,$(ECO_LANE)/base/base.def,$(ECO_LANE)/timing_base)
 	$(call run_eco_timing,$(ECO_RESULTS)/6_final.def,$(ECO_LANE)/timing_eco)
+	mkdir -p $(ECO_LANE)/final
+	cp $(ECO_RESULTS)/6_final.def $(ECO_LANE)/final/ebe_lane.def
+	cp $(ECO_RESULTS)/6_final.gds $(ECO_LANE)/final/ebe_lane.gds
+	cp $(ECO_RESULTS)/6_final.v $(ECO_LANE)/final/ebe_lane.v
+	cp $(ECO_LANE)/timing_eco/routed.spef $(ECO_LANE)/final/ebe_lane.spef
 
 # The ECO lane's views for the top (make lane-eco-views), as the base lane's
 .PHONY: eco-views
@@ -197,9 +255,25 @@ eco-gds:
 	$(call run_orfs,do-gds WORK_HOME=$(CURDIR)/$(ECO_TOP)/orfs FLOW_VARIANT=eco LEVEL_BUILD=$(CURDIR)/$(ECO_TOP) \
 	  LANE_ABSTRACT=$(CURDIR)/$(ECO_LANE)/abstract)
 	cp $(ECO_TOP_RESULTS)/6_final.gds $(ECO_TOP)/final/ebe_top.gds
-	cp $(BUILD)/final/ebe_top.def $(ECO_TOP)/final/ebe_top.def
+	cp $(BUILD)/final/ebe_top.def $(BUILD)/final/ebe_top.v $(BUILD)/final/ebe_top.spef $(ECO_TOP)/final/
 	grep -q '$(ECO_LANE)/abstract/ebe_lane.gds' $(ECO_TOP)/orfs/logs/asap7/ebe_top/eco/6_1_merge.log \
 	  || { echo "eco-gds: FAIL, the merge did not read the ECO lane's GDS"; exit 1; }
+
+# The changed revision's top views (make top-eco-views): the base top's
+# database and parasitics, timed on the ECO lane's views
+.PHONY: eco-top-views
+eco-top-views:
+	test "$(LEVEL)" = ebe_top
+	rm -rf $(ECO_TOP)/abstract $(ECO_TOP)/views && mkdir -p $(ECO_TOP)/abstract $(ECO_TOP)/views
+	$(MAKE) --no-print-directory LEVEL=ebe_top LANE_ABSTRACT=$(CURDIR)/$(ECO_LANE)/abstract eco-top-views-write
+
+.PHONY: eco-top-views-write
+eco-top-views-write:
+	case ' $(VIEW_LIBS_ss) $(VIEW_LIBS_tt) $(VIEW_LIBS_ff) ' in \
+	  *' $(CURDIR)/$(ECO_LANE)/abstract/ebe_lane_ss.lib '*' $(CURDIR)/$(ECO_LANE)/abstract/ebe_lane_tt.lib '*' $(CURDIR)/$(ECO_LANE)/abstract/ebe_lane_ff.lib '*) ;; \
+	  *) echo "eco-top-views: FAIL, the views would not read the ECO lane's Liberty"; exit 1 ;; esac
+	$(call run_views,$(ORFS_RESULTS)/6_final.odb,$(BUILD)/final/$(LEVEL).spef,$(ECO_TOP)/abstract,$(ECO_TOP)/views)
+	cp $(ECO_TOP)/final/ebe_top.v $(ECO_TOP)/final/ebe_top.spef $(ECO_TOP)/final/ebe_top.gds $(FUNC_SDC) $(SHIFT_SDC) $(ECO_TOP)/abstract/
 
 # The changed revision's copy of the sources (make eco-tree): its RTL, model,
 # cases and runs from the patches in eco/, the project's flow and checks, its
@@ -213,7 +287,7 @@ eco-tree:
 	eco/make_changed.sh $(ECO_TREE)
 	cp -r constraints flow scripts tools signoff doc Makefile $(ECO_TREE)/
 	cp eco/signoff/ebe_lane.toml eco/signoff/ebe_top.toml $(ECO_TREE)/signoff/
-	$(MAKE) -C $(ECO_TREE) --no-print-directory lane-synth
+	$(MAKE) -C $(ECO_TREE) --no-print-directory lane-synth top-synth
 
 # Shorthands for each level
 lane-%: FORCE

@@ -59,9 +59,12 @@ def compare_layouts(base_def, eco_def):
     for name in in_place:
         say(f"  in place {name}: {base[name][0]} to {eco[name][0]}")
     masters = Counter(eco[name][0] for name in added + in_place)
+    # LVT, and SLVT where timing needs it, as in the lane's flow (within the
+    # specification's 32% share of SLVT cells)
     bad = [master for master in masters if "xp" in master or "x1p" in master or "DFFHQx4" in master
-           or not master.endswith("_L")]
+           or not (master.endswith("_L") or master.endswith("_SL"))]
     say("  added masters: " + ", ".join(f"{master} {count}" for master, count in sorted(masters.items())))
+    say(f"  SLVT cells added: {sum(count for master, count in masters.items() if master.endswith('_SL'))}")
     failures = []
     if bad:
         failures.append(f"masters outside the flow's own set: {', '.join(bad)}")

@@ -13,7 +13,7 @@ WIDTH = 1024
 MASK = (1 << WIDTH) - 1
 SUFFIX = "$_SDFFE_PP0P_"
 FLOP = "SDFHx1_ASAP7_75t_L"
-RULE_FLOP = "SDFHx2_ASAP7_75t_L"
+RULE_FLOP = "SDFHx4_ASAP7_75t_L"
 SIZES = {"INVx1": "INVx2", "INVx2": "INVx3", "INVx3": "INVx4", "BUFx2": "BUFx3", "BUFx3": "BUFx4",
          "SDFHx1": "SDFHx2"}
 WORDS = [0x100, 0x101, 0x102, 0x103, 0x107, 0x10b, 0x113, 0x183, 0x303, 0x003, 0x110, 0x111]
@@ -30,6 +30,12 @@ def fail(text):
 
 def cell(name):
     return f"{name}_ASAP7_75t_L"
+
+
+def fast_cell(name):
+    """The SLVT twin, for the second gap sum: its ripple from MIN_SPACE_SOLDER
+    bit 0 to the high bits of SOLDER_LIMIT misses setup at SS by 43 ps in LVT."""
+    return f"{name}_ASAP7_75t_SL"
 
 
 class Patch:
@@ -560,53 +566,53 @@ def main():
     m_false = {bit: qn(netlist, solder[bit]) for bit in range(10)}
 
     def majority(a, b, c):
-        return patch.gate("solder_carry", cell("MAJx3"), {"A": a, "B": b, "C": c})
+        return patch.gate("solder_carry", fast_cell("MAJx3"), {"A": a, "B": b, "C": c})
 
     sum_false = {}
     carry_false = {}
-    sum_false[0] = patch.gate("solder_sum", cell("XNOR2x2"), {"A": span[0], "B": m_false[0]})
-    carry_false[1] = patch.gate("solder_carry", cell("OR2x2"), {"A": span[0], "B": m_false[0]})
+    sum_false[0] = patch.gate("solder_sum", fast_cell("XNOR2x2"), {"A": span[0], "B": m_false[0]})
+    carry_false[1] = patch.gate("solder_carry", fast_cell("OR2x2"), {"A": span[0], "B": m_false[0]})
     for bit in range(1, 6):
         carry_false[bit + 1] = majority(span[bit], m_false[bit], carry_false[bit])
 
     # Lookahead over bits 5 to 9: group carries from a zero carry in, and
     # the inverted group propagates as OR of (!x & !m) terms
-    group = patch.gate("solder_lookahead", cell("OR2x2"), {"A": x_false[5], "B": m_false[5]})
+    group = patch.gate("solder_lookahead", fast_cell("OR2x2"), {"A": x_false[5], "B": m_false[5]})
     groups = {}
     for bit in range(6, 10):
         group = majority(x_false[bit], m_false[bit], group)
         groups[bit] = group
-    kill_56 = patch.gate("solder_lookahead", cell("AO22x1"), {"A1": x_false[5], "A2": m_false[5],
+    kill_56 = patch.gate("solder_lookahead", fast_cell("AO22x1"), {"A1": x_false[5], "A2": m_false[5],
                                                              "B1": x_false[6], "B2": m_false[6]})
-    kill_79 = patch.gate("solder_lookahead", cell("AO222x2"), {"A1": x_false[7], "A2": m_false[7],
+    kill_79 = patch.gate("solder_lookahead", fast_cell("AO222x2"), {"A1": x_false[7], "A2": m_false[7],
                                                               "B1": x_false[8], "B2": m_false[8],
                                                               "C1": x_false[9], "C2": m_false[9]})
-    carry_false[7] = patch.gate("solder_lookahead", cell("OA21x2"), {"A1": kill_56, "A2": carry_false[5],
+    carry_false[7] = patch.gate("solder_lookahead", fast_cell("OA21x2"), {"A1": kill_56, "A2": carry_false[5],
                                                                     "B": groups[6]})
     carry_false[8] = majority(span[7], m_false[7], carry_false[7])
     carry_false[9] = majority(span[8], m_false[8], carry_false[8])
-    carry_10 = patch.gate("solder_lookahead", cell("OA31x2"), {"A1": kill_56, "A2": kill_79,
+    carry_10 = patch.gate("solder_lookahead", fast_cell("OA31x2"), {"A1": kill_56, "A2": kill_79,
                                                               "A3": carry_false[5], "B1": groups[9]})
 
     # Low sums
     for bit in range(1, 9):
-        outputs = patch.gate("solder_sum", cell("FAx1"), {"A": x_high(bit), "B": m_false[bit],
+        outputs = patch.gate("solder_sum", fast_cell("FAx1"), {"A": x_high(bit), "B": m_false[bit],
                                                           "CI": carry_false[bit]})
         sum_false[bit] = outputs["SN"]
-    half = patch.gate("solder_sum", cell("XNOR2x2"), {"A": span[9], "B": m_false[9]})
-    sum_false[9] = patch.gate("solder_sum", cell("XNOR2x2"), {"A": half, "B": carry_false[9]})
+    half = patch.gate("solder_sum", fast_cell("XNOR2x2"), {"A": span[9], "B": m_false[9]})
+    sum_false[9] = patch.gate("solder_sum", fast_cell("XNOR2x2"), {"A": half, "B": carry_false[9]})
 
     # High sums: the inverted carry into bit i is !c10 | !x10 | ... | !x(i-1)
-    sum_false[10] = patch.gate("solder_sum", cell("XNOR2x2"), {"A": span[10], "B": carry_10})
+    sum_false[10] = patch.gate("solder_sum", fast_cell("XNOR2x2"), {"A": span[10], "B": carry_10})
     into = {}
     for bit in range(11, 15):
         terms = [carry_10] + [span[low] for low in range(10, bit)]
-        into[bit] = patch.gate("solder_increment", cell(f"OR{len(terms)}x2"), dict(zip("ABCDE", terms)))
+        into[bit] = patch.gate("solder_increment", fast_cell(f"OR{len(terms)}x2"), dict(zip("ABCDE", terms)))
     for bit in range(15, 19):
         terms = [into[14]] + [span[low] for low in range(14, bit)]
-        into[bit] = patch.gate("solder_increment", cell(f"OR{len(terms)}x2"), dict(zip("ABCDE", terms)))
+        into[bit] = patch.gate("solder_increment", fast_cell(f"OR{len(terms)}x2"), dict(zip("ABCDE", terms)))
     for bit in range(11, 18):
-        sum_false[bit] = patch.gate("solder_sum", cell("XNOR2x2"), {"A": span[bit], "B": into[bit]})
+        sum_false[bit] = patch.gate("solder_sum", fast_cell("XNOR2x2"), {"A": span[bit], "B": into[bit]})
     sum_false[18] = into[18]
     total = [patch.value(sum_false[bit]) ^ MASK for bit in range(19)]
     for vector in range(WIDTH):

@@ -10,6 +10,13 @@ set db [ord::get_db]
 set units [$block getDbUnitsPerMicron]
 puts "eco: read $::env(BASE_DB), [llength [$block getInsts]] instances"
 
+# The second gap sum is built of SLVT cells, which the base lane does not
+# use: read their abstracts into the database first.
+if {[$db findMaster MAJx3_ASAP7_75t_SL] eq "NULL"} {
+  read_lef $::env(SLVT_LEF)
+  puts "eco: read the SLVT cells' abstracts"
+}
+
 # Take out the fill
 set filled [llength [$block getInsts]]
 remove_fillers
