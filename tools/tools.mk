@@ -156,15 +156,18 @@ endef
 # run_eco: base database, patch, results folder
 define run_eco
 	BASE_DB='$(1)' ECO_PATCH='$(2)' ECO_OUT='$(3)' FILL_CELLS='$(ECO_FILL_CELLS)' \
+	SLVT_LEF='$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef' \
 	$(PNR_EXE) -exit -no_init -no_splash -threads 4 flow/ebe_lane_eco/eco.tcl > $(3)/eco.log 2>&1 \
 	  || { tail -20 $(3)/eco.log; exit 1; }
 	grep '^eco:' $(3)/eco.log
 endef
 
-# run_eco_gds: stream the ECO variant's 6_final.def
+# run_eco_gds: stream the ECO variant's 6_final.def, with the SLVT cells'
+# layouts that its second gap sum uses
 define run_eco_gds
 	mkdir -p build/eco_lane/orfs/logs/asap7/ebe_lane/eco
-	$(call run_orfs,do-gds WORK_HOME=$(CURDIR)/build/eco_lane/orfs FLOW_VARIANT=eco LEVEL_BUILD=$(CURDIR)/build/eco_lane)
+	$(call run_orfs,do-gds WORK_HOME=$(CURDIR)/build/eco_lane/orfs FLOW_VARIANT=eco LEVEL_BUILD=$(CURDIR)/build/eco_lane \
+	  ASAP7_USE_VT='LVT SLVT')
 endef
 
 # run_eco_timing: DEF, report folder
