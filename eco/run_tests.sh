@@ -19,6 +19,7 @@ failed=0
 
 # Changed copy with what the sign-off command reads besides the sources
 rm -rf "$tree"
+mkdir -p "$build"
 eco/make_changed.sh "$tree" > "$build/tree.log" 2>&1 || { cat "$build/tree.log"; exit 1; }
 cp -r signoff doc constraints flow "$tree/"
 echo "tree: changed copy in $tree"

@@ -26,6 +26,7 @@ step() {
 function_checks() {
   step function_lane signoff run signoff/ebe_lane.toml --only lock,design,bench,mutants -j 4 --out build/ci/function_ebe_lane
   step function_top signoff run signoff/ebe_top.toml --only lock,design,bench,mutants -j 4 --out build/ci/function_ebe_top
+  step eco_bench env ECO_BUILD=build/ci/eco_tests NUM_CORES=4 eco/run_tests.sh bench
 }
 function_checks &
 function_pid=$!
@@ -33,6 +34,7 @@ function_pid=$!
 # lane flow at full size through routing, its views, then the top on those views
 step lane_route make lane-final lane-views NUM_CORES=8
 step lane_early make lane-early
+step lane_eco make lane-eco
 step lane_scan make lane-scan-shift NUM_CORES=4
 step lane_equivalence make lane-equivalence
 step reset_check make reset-check
@@ -47,7 +49,7 @@ wait "$function_pid"
 passed=0
 failed=0
 echo
-for name in function_lane function_top lane_route lane_early lane_scan lane_equivalence reset_check top_place top_early top_route top_equivalence; do
+for name in function_lane function_top eco_bench lane_route lane_early lane_eco lane_scan lane_equivalence reset_check top_place top_early top_route top_equivalence; do
   status="build/ci/$name.status"
   if [ ! -f "$status" ]; then
     echo "FAIL $name: no verdict"
