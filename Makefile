@@ -234,15 +234,6 @@ eco:
 	cp $(ECO_RESULTS)/6_final.v $(ECO_LANE)/final/ebe_lane.v
 	cp $(ECO_LANE)/timing_eco/routed.spef $(ECO_LANE)/final/ebe_lane.spef
 
-# The ECO lane's views for the top (make lane-eco-views), as the base lane's
-.PHONY: eco-views
-eco-views:
-	test "$(LEVEL)" = ebe_lane
-	rm -rf $(ECO_LANE)/abstract $(ECO_LANE)/views && mkdir -p $(ECO_LANE)/abstract $(ECO_LANE)/views
-	$(call run_views,$(ECO_RESULTS)/6_final.odb,$(ECO_LANE)/timing_eco/routed.spef,$(ECO_LANE)/abstract,$(ECO_LANE)/views)
-	cp $(ECO_RESULTS)/6_final.gds $(ECO_LANE)/abstract/ebe_lane.gds
-	cp $(ECO_RESULTS)/6_final.v $(ECO_LANE)/abstract/ebe_lane.v
-
 # The changed revision's top (make top-eco-gds): the base top's layout, streamed
 # again with the ECO lane's GDS in place of the base lane's
 ECO_TOP := build/eco_top
@@ -259,15 +250,22 @@ eco-gds:
 	grep -q '$(ECO_LANE)/abstract/ebe_lane.gds' $(ECO_TOP)/orfs/logs/asap7/ebe_top/eco/6_1_merge.log \
 	  || { echo "eco-gds: FAIL, the merge did not read the ECO lane's GDS"; exit 1; }
 
-# The changed revision's top views (make top-eco-views): the base top's
-# database and parasitics, timed on the ECO lane's views
-.PHONY: eco-top-views
-eco-top-views:
-	test "$(LEVEL)" = ebe_top
+# The changed revision's views (make lane-eco-views, then top-eco-views): the
+# ECO lane's, as the base lane's; the top's from the base top's database and
+# parasitics, timed on the ECO lane's views
+.PHONY: eco-views eco-top-views-write
+ifeq ($(LEVEL),ebe_top)
+eco-views:
 	rm -rf $(ECO_TOP)/abstract $(ECO_TOP)/views && mkdir -p $(ECO_TOP)/abstract $(ECO_TOP)/views
 	$(MAKE) --no-print-directory LEVEL=ebe_top LANE_ABSTRACT=$(CURDIR)/$(ECO_LANE)/abstract eco-top-views-write
+else
+eco-views:
+	rm -rf $(ECO_LANE)/abstract $(ECO_LANE)/views && mkdir -p $(ECO_LANE)/abstract $(ECO_LANE)/views
+	$(call run_views,$(ECO_RESULTS)/6_final.odb,$(ECO_LANE)/timing_eco/routed.spef,$(ECO_LANE)/abstract,$(ECO_LANE)/views)
+	cp $(ECO_RESULTS)/6_final.gds $(ECO_LANE)/abstract/ebe_lane.gds
+	cp $(ECO_RESULTS)/6_final.v $(ECO_LANE)/abstract/ebe_lane.v
+endif
 
-.PHONY: eco-top-views-write
 eco-top-views-write:
 	case ' $(VIEW_LIBS_ss) $(VIEW_LIBS_tt) $(VIEW_LIBS_ff) ' in \
 	  *' $(CURDIR)/$(ECO_LANE)/abstract/ebe_lane_ss.lib '*' $(CURDIR)/$(ECO_LANE)/abstract/ebe_lane_tt.lib '*' $(CURDIR)/$(ECO_LANE)/abstract/ebe_lane_ff.lib '*) ;; \
