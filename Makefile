@@ -275,15 +275,15 @@ eco-top-views-write:
 
 # The changed revision's copy of the sources (make eco-tree): its RTL, model,
 # cases and runs from the patches in eco/, the project's flow and checks, its
-# own lane sign-off configuration, and the synthesis of its RTL. Its lane is
-# signed off from there, on the ECO's layout (make lane-eco first):
-#   cd build/eco_tree && signoff run signoff/ebe_lane.toml --record
+# own sign-off configurations, and the synthesis of its RTL. Its levels are
+# signed off from there (make eco-signoff), and their main figures are held
+# to the base revision's record (runs/signoff.csv) within its tolerance.
 ECO_TREE := build/eco_tree
 .PHONY: eco-tree
 eco-tree:
 	rm -rf $(ECO_TREE) && mkdir -p $(ECO_TREE)
 	eco/make_changed.sh $(ECO_TREE)
-	cp -r constraints flow scripts tools signoff doc Makefile $(ECO_TREE)/
+	cp -r constraints flow scripts tools signoff doc runs Makefile $(ECO_TREE)/
 	cp eco/signoff/ebe_lane.toml eco/signoff/ebe_top.toml $(ECO_TREE)/signoff/
 	$(MAKE) -C $(ECO_TREE) --no-print-directory lane-synth top-synth
 
