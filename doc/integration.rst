@@ -6,37 +6,47 @@ Fellah-EBE comes to you as one hardened block, ``ebe_top``, which contains ``LAN
 What you receive
 ----------------
 
-Every view is built by the Makefile from a checkout of the repository. ``make signoff`` builds both levels and signs them off, and ``make handoff`` then copies each level's views into ``build/handoff/REVISION/LEVEL`` with a manifest of their checksums and sources and the sign-off report that passed them. It refuses a level whose whole sign-off run did not end SIGNOFF PASS or whose view is missing. The base revision's views are signed off by the runs of record ``top_signoff_third``. The changed revision (Specification, Late change) is not built by ``make handoff`` yet, because its ECO is not closed.
+Every view is built by the Makefile from a checkout of the repository. ``make signoff`` builds both revisions of both levels and signs each of them off with a whole sign-off run, and ``make handoff`` then copies the views into ``build/handoff/REVISION/LEVEL``, with ``REVISION`` ``base`` or ``changed``. Each folder holds a manifest of the views' checksums and sources and the report of the sign-off run that passed them. ``make handoff`` refuses a level whose whole sign-off run did not end SIGNOFF PASS, or whose view is missing or empty. The release run of record (``release_1_0``) names the run behind each folder.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Form
+     - File
      - Notes
    * - routed database
-     - DEF, and the router's own database
-     - one for each level and revision
+     - ``LEVEL.odb`` and ``LEVEL.def``
+     - The changed top's database is the base top's, which the late change leaves as it is.
    * - layout
-     - GDS
-     - the top's GDS contains the lanes
+     - ``LEVEL.gds``
+     - The top's GDS contains the lanes. The changed top's GDS is the base top's layout streamed again with the changed lane.
    * - abstract
-     - LEF
-     - pins, obstructions and the M8 and M9 supply straps of the top
+     - ``LEVEL.lef``
+     - pins, obstructions, and the supply pins: the lane's M6 straps, the top's M8 and M9 straps
    * - timing
-     - Liberty at SS, TT and FF
-     - one file for each corner, written from the routed database
+     - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
+     - one file for each corner, each written in a session of its own from the routed database and its parasitics
    * - netlist
-     - Verilog
+     - ``LEVEL.v``
      - the final netlist with scan
    * - parasitics
-     - SPEF
-     - extracted from the routed database, one file for every corner, since the ASAP7 kit has one set of extraction rules
+     - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
+     - from the sign-off run's extraction. The ASAP7 kit has one set of extraction rules, so the three files carry the same wires.
    * - constraints
-     - SDC for ``func`` and for ``shift``
-     - the constraints that the block was closed to
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - the constraints that the level was closed to
+   * - sign-off report
+     - ``signoff_report.json``
+     - the whole sign-off run that passed the level
 
-The two revisions differ only inside the lanes. The top's pins, clock tree and own placement are the same in both. In the changed revision the lane has the register ``MIN_SPACE_SOLDER`` at word 0x103.
+The two revisions differ only inside the lanes. The top's pins, clock tree and own placement are the same in both. In the changed revision the lane has the register ``MIN_SPACE_SOLDER`` at word 0x103 (The changed revision, below).
+
+Placing and powering a lane
+---------------------------
+
+The top places the lanes itself, so you need this only to check the top or to build another one. The lane's outline is 168.318 x 85.32 um. In its own orientation (R0) its spine-facing pins lie on the south edge and its span pins at the north-east corner, and its seven SRAMs stand in one row along the north edge. The top places lanes 0 to ⌈L/2⌉-1 in R0 north of the spine and the others mirrored (MX) south of it, so that each lane's span pins face the die edge, with 8 um channels between lanes.
+
+The lane uses the metal layers up to M6 and nothing above. Its supply pins are its M6 straps, which its LEF cuts into 16 pieces each (Power, below). The top joins them through M7 straps that cross the lane and adds its M8 and M9 straps over the whole die. A lane is fed only through those M6 pins: it has no ring and no pin on another layer.
 
 Clocks and resets
 -----------------
@@ -110,6 +120,35 @@ Port delays count from the mean clock arrival at the block's registers. Each inp
 
 The north row holds lanes 0 to ⌈L/2⌉-1 and the south row the rest, so each head's fill unit sits on the die edge above or below its own lane.
 
+Lane port budgets
+~~~~~~~~~~~~~~~~~
+
+The lane was closed to these budgets at its pins, which the top's sign-off and flat timing then meet. Delays count from the mean ``clk`` arrival at the lane's registers, as the lane's Liberty views give it. A top that places the lane otherwise must meet them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane pins
+     - Budget, minimum to maximum (ps)
+     - Why
+   * - ``rec_valid``, ``rec_data``, ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``, ``rst_n``, ``scan_in``
+     - input 17 to 323
+     - half of a flop-to-flop path to a spine flop, with 10 ps of hold margin below the spine flop's clock-to-output at FF
+   * - ``rec_ready``, ``cfg_ack``, ``cfg_rdata``, ``line_done``, ``scan_out``
+     - output -12 to 323
+     - the other half, with 10 ps of hold margin over the spine flop's hold
+   * - ``span_ready``
+     - input -20 to 380
+     - the top's span budget, 40 ps of wire to the die edge, and the top's clock derates each way
+   * - ``span_valid``, ``span_data``
+     - output -12 to 305
+     - the top's span budget and 40 ps of wire to the die edge
+   * - every pin in ``shift``
+     - 0 to 30% of the 10 ns shift period, each way
+     - scan shift
+
+Each input is taken as driven by ``BUFx4_ASAP7_75t_L`` and each output as loaded with 5 fF.
+
 Sending records
 ---------------
 
@@ -182,6 +221,15 @@ Scan
      - ``hclk``
 
 Hold ``scan_en`` high to shift and run both clocks at 100 MHz. Every clock gate is open while ``scan_en`` is high. The chain lengths are set by the runs recorded in runs/. An ASAP7 scan flop has only an inverted output, so a chain may invert its data from input to output, and its polarity is recorded with its length.
+
+The changed revision
+--------------------
+
+The changed revision adds ``MIN_SPACE_SOLDER`` at word 0x103 of every lane window: bits 9:0, read and write, reset to 0 by a core reset, in 1/16 pixel. Broadcast writes reach it as they reach every lane register. When a crossing opens a span and a closed span is held, the merger compares the gap with ``MIN_SPACE_SOLDER`` if the crossing's class bit 0 is set, and with ``MIN_SPACE`` otherwise (Specification, Late change). In the base revision word 0x103 reads as 0 and ignores writes.
+
+Software that wants the base behaviour writes ``MIN_SPACE_SOLDER`` with the same value as ``MIN_SPACE``. With both equal, the changed revision gives the base revision's spans in every cycle (run record ``eco_tests``). Write both rule registers between frames, as every rule register: lines in flight may use either value.
+
+The change is an ECO on the routed base lane: 150 cells added and none moved, with the clock tree, pins, pin order and outline of the base lane kept. The second gap sum is built of SLVT cells. The top is the same in both revisions; only its lane views, its GDS and its timing views change.
 
 Known limits
 ------------

@@ -6,10 +6,16 @@ The late change was built as an ECO on a copy of the routed base lane
 stage in ``flow/ebe_lane_eco/``. The first trial routed clean but missed setup
 at SS by 844 ps. The base database has been rebuilt since, so the trial was run
 again on a fresh copy, and it gave the same figures (149 cells added, -844.2
-ps). Six rounds of fixes then brought the ECO to 150 cells added and none
-moved, with setup met at SS (+3.1 ps), hold met at SS and FF in both modes,
-and a clean route. The figures below are from ``make lane-eco``, run with the
-target and tool calls given in the stage's README.
+ps). Six rounds of fixes brought the ECO to 150 cells added and none moved,
+with setup met at SS (+3.1 ps). That figure was wrong: the new flops' names
+lacked the escaped bit brackets of the base database, so the changed lane's
+sign-off read the parasitics of 113 of their nets only in part, and the
+stage's own timing read those nets without wires. A seventh round, with the
+names mended and every new net's wires read, found the sum 42.7 ps short at SS
+and closed it with SLVT cells (Round 7, below). The ECO now adds 150 cells,
+moves none, meets setup at SS (+10.1 ps, the base revision's own ``span_ready``
+path) and hold at SS and FF in both modes, and routes clean. The figures below
+are from ``make lane-eco`` at commit f4f437a unless a row says otherwise.
 
 Counting
 --------
@@ -30,7 +36,7 @@ What was built
      - Added
      - Changed in place
      - Removed
-   * - ``min_space_solder``, 10 SDFHx2 with OAI22 load gates, 2 load decode gates
+   * - ``min_space_solder``, 10 SDFHx4 with OAI22 load gates, 2 load decode gates
      - 22
      -
      -
@@ -52,7 +58,7 @@ What was built
      - 38
      - 1 (INVx2 to INVx3)
      -
-   * - Span end plus ``MIN_SPACE_SOLDER``
+   * - Span end plus ``MIN_SPACE_SOLDER``, in SLVT cells
      - 44
      -
      -
@@ -98,13 +104,15 @@ stitched after its twin.
    eco_check: pass
    eco: legalization moved the new cells 1.47 um on average, at most 6.69 um (eco_solder_carry_4), 42 over 2 um
    eco: 304 nets touched, 150 wires taken out
-   eco_timing: func SS setup worst +3.1 ps, total 0.0 ps, 0 endpoints failing
-   eco_timing: func SS clock 7765 registers from 202.8 to 224.9 ps, mean 213.8 ps
+   eco_check:   SLVT cells added: 44
+   eco_timing: func SS setup worst +10.1 ps, total 0.0 ps, 0 endpoints failing
+   eco_timing: func SS clock 7765 registers from 202.8 to 224.8 ps, mean 213.8 ps
    eco_timing: func SS slew limit misses 0, load limit misses 0
-   eco_timing: func FF hold worst +7.0 ps, total 0.0 ps, 0 endpoints failing
-   eco_timing: shift FF hold worst +7.0 ps, total 0.0 ps, 0 endpoints failing
+   eco_timing: func FF hold worst +8.5 ps, total 0.0 ps, 0 endpoints failing
+   eco_timing: shift FF hold worst +8.7 ps, total 0.0 ps, 0 endpoints failing
+   eco_timing: hold into the patch's flops +10.1 ps at u_merger.solder_limit[11]$_SDFFE_PP0P_/SI
 
-The router reported no violations after its fourth pass (49, 6, 2, 0).
+The router reported no violations.
 
 Before and after
 ----------------
@@ -120,63 +128,105 @@ group.
    * - Figure
      - Base
      - Trial, rerun
-     - ECO
+     - Round 6, new nets partly without wires
+     - Round 6, every wire read
+     - ECO (Round 7)
    * - Cells added, moved
      -
      - 149, 0
+     - 150, 0
+     - 150, 0
      - 150, 0
    * - func SS setup, worst (ps) and endpoints failing
      - +10.1, 0
      - -844.2, 27
      - +3.1, 0
+     - -42.7, 7
+     - +10.1, 0
+   * - Worst path into ``solder_limit`` at SS (ps)
+     -
+     -
+     - +3.1
+     - -42.7
+     - +67.4
    * - Worst ``cfg_rdata`` setup (ps)
      - +45.8
      - -159.2
      - +18.2
+     - +18.2
+     - +18.4
    * - func SS hold, worst (ps)
      - +26.4
      - +25.4
      - +25.5
+     - +26.4
+     - +26.4
    * - func FF hold, worst (ps)
      - +8.5
      - +7.0
      - +7.0
+     - not run
+     - +8.5
    * - shift SS hold and FF hold, worst (ps)
      - +23.5, +9.0
      - +23.1, +7.0
      - +23.5, +7.0
+     - not run
+     - +22.2, +8.7
    * - Loop into ``in_ready`` (ps)
      - +78.9
      - -66.1
      - +26.7
+     - +23.6
+     - +22.4
    * - Loop into ``reopened`` (ps)
      - +154.7
      - +44.4
      - +71.1
+     - +68.0
+     - +66.6
    * - Loop into ``emit_valid`` (ps)
      - +105.4
      - -39.7
      - +56.1
+     - +53.0
+     - +52.1
    * - Loop into ``winding`` (ps)
      - +55.6
      - +54.0
      - +57.7
+     - +55.6
+     - +54.7
    * - Loop into the span registers (ps)
      - +37.8
      - -1.0
      - +24.5
+     - +21.8
+     - +18.3
    * - Merger registers to merger registers (ps)
      - +87.7
      - +17.4
      - +69.3
+     - +69.3
+     - +69.8
    * - Register clock latency at SS, min to max (ps)
      - 202.7 to 224.3
      -
      - 202.8 to 224.9
+     -
+     - 202.8 to 224.8
    * - Slew and load limit misses, every mode and corner
      - 0
      -
      - 0
+     - 0 at func SS
+     - 0
+
+The column "every wire read" is the first ``make lane-eco`` with the names
+mended, at commit f7e9204, which stopped at the func SS setup miss, so its
+other modes and corners were not timed. The loop figures of Round 6 as
+recorded rest on the same partial wires and read 1 to 3 ps better than with
+them.
 
 How it got there
 ----------------
@@ -235,6 +285,18 @@ and the worst paths at SS were read before the next.
        that feeds its AO21 (-1). The inverter of address bit 1 lay far from
        its flop (QN 5.2 fF, 94 ps, ``cfg_rdata[6]`` +1.4 ps in the make run).
        Fix: it starts on its flop.
+   * - 7
+     - 150
+     - +10.1
+     - With every new net's wires read, the sum from ``min_space_solder[0]``
+       to ``solder_limit[17]`` missed by 42.7 ps (7 endpoints). The flop
+       launches on the rule gate's clock, 40 ps after the capture flop's,
+       and its QN drove 18.6 fF (126 ps, 110 ps slew) into a ripple that
+       starts 27 um away. An SDFHx4 in the flop's place gave +2.9 ps in a
+       trial timing of the same layout; the sum's 44 gates in SLVT gave
+       +10.1 ps worst, with the sum's own worst path at +67.4. Fix: both,
+       with SLVT fill for the gaps beside them. The lane flow allows SLVT
+       where timing needs it, within the specification's 32% share.
 
 The smallest count that closes timing is therefore 150, the budget itself.
 Round 4 shows that 160 cells close with 5 ps to spare and the simpler
