@@ -116,12 +116,57 @@ def count_instances(text, cell):
     return len(re.findall(rf"^\s*{re.escape(cell)}\s+(\\\S+|\w+)\s*\(", text, re.M))
 
 
+def drop_unconnected(text):
+    return re.subn(r"^[ \t]*(?!module\b)\w+[ \t]+(\\\S+|[\w$]+)[ \t]*\([ \t]*\)[ \t]*;[ \t]*\n", "", text, flags=re.M)
+
+
 def boxes_compared(report):
     for assumption in report.get("assumes", []):
         match = re.search(r"boxes, compared at their pins alone: (\d+)", assumption)
         if match:
             return int(match.group(1))
     return 0
+
+
+def netlist_copy(text, top, ports, macros):
+    for port in ports:
+        if not has_input(text, port):
+            raise CheckError(f"the netlist has no input {port}")
+    macro_count = sum(count_instances(text, macro) for macro in macros)
+    text, unconnected = drop_unconnected(text)
+    return drop_output(text, top, SCAN_OUTPUT), macro_count, unconnected
+
+
+def prove(name, work, job, macro_count, threads, budget, lines, times):
+    (work / "job.yaml").write_text("\n".join(job) + "\n")
+    step = time.monotonic()
+    say(f"{name}: proof with {threads} threads, budget {budget} s")
+    code = run_logged(["eqcheck", "--config", "job.yaml"], work / "run.log", work,
+                      timeout=budget + 300, echo=True)
+    times[name] = time.monotonic() - step
+    report_path = work / "report.json"
+    report = json.loads(report_path.read_text()) if report_path.is_file() else {}
+    lines += [
+        f"{name} exit: {code} ({EXIT_MEANING.get(code, 'unknown')})",
+        f"{name} verdict: {report.get('verdict', 'none')}",
+        f"{name} claim: {report.get('claim', 'none')}",
+    ]
+    if code != 0:
+        raise CheckError(f"the {name} proof ended with exit {code}: {EXIT_MEANING.get(code, 'unknown')}")
+    if report.get("verdict") != "EQUIVALENT" or report.get("exit_code") != 0:
+        raise CheckError(f"the {name} proof gave exit 0 but no EQUIVALENT verdict")
+
+    # Check that every macro was compared at its pins
+    boxes = boxes_compared(report)
+    if boxes != macro_count:
+        raise CheckError(f"{name}: {boxes} boxes compared at their pins, against {macro_count} macro instances")
+    counted = report.get("counted", {})
+    lines += [
+        f"{name} outputs compared: {counted.get('outputs_compared')}",
+        f"{name} box pins compared: {counted.get('box_pins_compared')}",
+        f"{name} boxes compared: {boxes}",
+    ]
+    say(f"{name}: EQUIVALENT ({times[name]:.0f} s)")
 
 
 def main():
@@ -141,6 +186,7 @@ def main():
     netlist = None
     clocks = []
     golden_x = "none"
+    through_synthesis = False
     try:
         os.chdir(ROOT)
         for tool in ("gatesyn", "eqcheck", "make"):
@@ -156,6 +202,16 @@ def main():
         netlist = real_path(args.netlist or settings["FINAL_NETLIST"][0])
         flow_netlist = real_path(settings["FLOW_NETLIST"][0])
         say(f"{args.level}: netlist {netlist}, clocks {' '.join(clocks)}, macros {' '.join(macros)}")
+
+        # Prove another netlist through the synthesis netlist
+        # The stage files guide the search only toward netlists that the flow
+        # built from this synthesis. Any other netlist, such as an ECO made on
+        # an earlier revision's layout, is proved against the synthesis netlist
+        # gate to gate, and that netlist against the RTL.
+        final_netlist = (ROOT / settings["FINAL_NETLIST"][0]).resolve()
+        through_synthesis = netlist != final_netlist
+        if through_synthesis:
+            say(f"{netlist} is not {final_netlist}: two proofs, RTL to synthesis and synthesis to netlist")
 
         # Make a clean work folder on the real path
         # The checker refuses paths through links, and build/ is one.
@@ -225,16 +281,28 @@ def main():
         lines.append(f"reference findings: {findings}")
         say(f"reference findings: {findings}")
 
-        # Copy the netlist without the scan outputs
-        text = netlist.read_text()
-        for port in clocks + [SCAN_ENABLE]:
-            if not has_input(text, port):
-                raise CheckError(f"the netlist has no input {port}")
-        macro_count = sum(count_instances(text, macro) for macro in macros)
-        (work / "in" / "net.v").write_text(drop_output(text, top, SCAN_OUTPUT))
-        say(f"netlist copy without {SCAN_OUTPUT}, {macro_count} macro instances")
+        # Copy the netlists without the scan outputs
+        # Fill, tap and decap instances have no pins and are left out of the
+        # copies, so that the checker drops nothing by itself.
+        ports = clocks + [SCAN_ENABLE]
+        text, macro_count, unconnected = netlist_copy(netlist.read_text(), top, ports, macros)
+        say(f"netlist copy without {SCAN_OUTPUT}, {macro_count} macro instances, "
+            f"{unconnected} unconnected instances left out")
+        lines.append(f"netlist instances without pins left out: {unconnected}")
+        if through_synthesis:
+            gate = work / "gate"
+            (gate / "in").mkdir(parents=True)
+            (gate / "in" / "net.v").write_text(text)
+            text, synthesis_macros, _ = netlist_copy(flow_netlist.read_text(), top, ports, macros)
+            (gate / "in" / "gold.v").write_text(text)
+            shutil.copy(work / "in" / "ref.v.boxes", gate / "in" / "ref.v.boxes")
+            (work / "in" / "net.v").write_text(text)
+            say(f"synthesis netlist copy without {SCAN_OUTPUT}, {synthesis_macros} macro instances")
+        else:
+            (work / "in" / "net.v").write_text(text)
+            synthesis_macros = macro_count
 
-        # Write the job
+        # Write the RTL job
         # Several clocks need the control rule off, which leaves glitches and
         # crossings to the timing checks.
         libraries = [str(real_path(library)) for library in settings["CELL_LIBS"]]
@@ -252,44 +320,37 @@ def main():
         ]
         if len(clocks) > 1:
             job.append("control_rule: off")
-        job += [
+        common = [
             f"constants: {{{SCAN_ENABLE}: 0}}",
-            "hints: ['synth/stages']",
             f"threads: {args.threads}",
             f"budget_wall_s: {args.budget}",
             "report_json: 'report.json'",
             "log_file: 'eqcheck.log'",
         ]
-        (work / "job.yaml").write_text("\n".join(job) + "\n")
+        job += ["hints: ['synth/stages']", *common]
+        name = "rtl" if through_synthesis else "proof"
+        prove(name, work, job, synthesis_macros, args.threads, args.budget, lines, times)
 
-        # Prove the netlist copy against the reference
-        step = time.monotonic()
-        say(f"proof with {args.threads} threads, budget {args.budget} s")
-        code = run_logged(["eqcheck", "--config", "job.yaml"], work / "run.log", work,
-                          timeout=args.budget + 300, echo=True)
-        times["proof"] = time.monotonic() - step
-        report_path = work / "report.json"
-        report = json.loads(report_path.read_text()) if report_path.is_file() else {}
-        lines += [
-            f"exit: {code} ({EXIT_MEANING.get(code, 'unknown')})",
-            f"verdict: {report.get('verdict', 'none')}",
-            f"claim: {report.get('claim', 'none')}",
-        ]
-        if code != 0:
-            raise CheckError(f"the proof ended with exit {code}: {EXIT_MEANING.get(code, 'unknown')}")
-        if report.get("verdict") != "EQUIVALENT" or report.get("exit_code") != 0:
-            raise CheckError("exit 0 but the report gives no EQUIVALENT verdict")
-
-        # Check that every macro was compared at its pins
-        boxes = boxes_compared(report)
-        if boxes != macro_count:
-            raise CheckError(f"{boxes} boxes compared at their pins, against {macro_count} macro instances")
-        counted = report.get("counted", {})
-        lines += [
-            f"outputs compared: {counted.get('outputs_compared')}",
-            f"box pins compared: {counted.get('box_pins_compared')}",
-            f"boxes compared: {boxes}",
-        ]
+        # Prove the netlist against the synthesis netlist
+        # Gate to gate the golden has no word cells and no x, so coarse_cells
+        # and golden_x stay at their defaults, and no_guess stops the proof at
+        # anything that the checker would drop or guess.
+        if through_synthesis:
+            job = [
+                "input_paths:",
+                "  - ['in/gold.v', 'in/ref.v.boxes']",
+                "  - ['in/net.v', 'in/ref.v.boxes']",
+                f"verilog_design1_top: '{top}'",
+                f"verilog_design2_top: '{top}'",
+                "liberty_files: [" + ", ".join(f"'{library}'" for library in libraries) + "]",
+                "mode: replace",
+                "no_guess: true",
+                "clock: [" + ", ".join(f"'{clock}'" for clock in clocks) + "]",
+            ]
+            if len(clocks) > 1:
+                job.append("control_rule: off")
+            job += common
+            prove("gate", gate, job, macro_count, args.threads, args.budget, lines, times)
         verdict = "PASS"
 
     except (CheckError, OSError, KeyError, ValueError) as error:
@@ -302,6 +363,7 @@ def main():
         f"level: {args.level}",
         f"netlist: {netlist}",
         f"netlist sha256: {sha256(netlist) if netlist else 'none'}",
+        f"proofs: {'rtl to synthesis netlist, synthesis netlist to netlist' if through_synthesis else 'rtl to netlist'}",
         f"clocks: {' '.join(clocks)}",
         f"scan: {SCAN_ENABLE} held 0, {SCAN_OUTPUT} removed from both designs",
         f"golden_x: {golden_x}",
