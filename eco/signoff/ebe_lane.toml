@@ -19,7 +19,8 @@ reason = "the 29 new flops of MIN_SPACE_SOLDER and the second gap sum join exist
 
 # At most 150 cells added or moved in a lane
 [[goal]]
-figure = "cells_added + cells_moved"
+figure = "cells_changed"
+value = "cells_added + cells_moved"
 max = 150
 
 [[mode]]

@@ -97,6 +97,9 @@ proc eco_swap {name master pins} {
   if {$old eq "NULL"} {
     utl::error FLW 7107 "No instance $name to swap."
   }
+  # Keep the database's own name, whose bit brackets are escaped, or the
+  # extracted parasitics no longer name the new instance
+  set name [$old getName]
   set location [$old getLocation]
   set orient [$old getOrient]
   set placement [$old getPlacementStatus]
