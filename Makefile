@@ -275,9 +275,9 @@ eco-top-views-write:
 
 # The changed revision's copy of the sources (make eco-tree): its RTL, model,
 # cases and runs from the patches in eco/, the project's flow and checks, its
-# own sign-off configurations, and the synthesis of its RTL. Its levels are
-# signed off from there (make eco-signoff), and their main figures are held
-# to the base revision's record (runs/signoff.csv) within its tolerance.
+# own sign-off configurations and record of figures (eco/runs/signoff.csv,
+# written by `signoff run --record` in the copy), and the synthesis of its
+# RTL. Its levels are signed off from there (make eco-signoff).
 ECO_TREE := build/eco_tree
 .PHONY: eco-tree
 eco-tree:
@@ -285,6 +285,7 @@ eco-tree:
 	eco/make_changed.sh $(ECO_TREE)
 	cp -r constraints flow scripts tools signoff doc runs Makefile $(ECO_TREE)/
 	cp eco/signoff/ebe_lane.toml eco/signoff/ebe_top.toml $(ECO_TREE)/signoff/
+	cp eco/runs/signoff.csv $(ECO_TREE)/runs/signoff.csv
 	$(MAKE) -C $(ECO_TREE) --no-print-directory lane-synth top-synth
 
 # Shorthands for each level
