@@ -12,9 +12,12 @@ synth = "../ebe_top/synth/ebe_top.v"
 def = "../eco_top/final/ebe_top.def"
 gds = "../eco_top/final/ebe_top.gds"
 
-# The base revision's routed top, which the late change leaves as it is
+# The base revision's routed top, which the late change leaves as it is.
+# The start is the routed stage's DEF, since the final DEF of the changed
+# top is the base's own, which sign-off refuses as a start; the two differ
+# only in the supply nets' list of cell pins.
 [frozen]
-start = "../ebe_top/final/ebe_top.def"
+start = "../ebe_top/route/routed.def"
 keep = ["netlist", "clock_tree", "placement", "pins", "pin_order", "outline"]
 reason = "the late change is made inside the lanes only"
 
