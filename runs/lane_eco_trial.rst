@@ -12,10 +12,13 @@ lacked the escaped bit brackets of the base database, so the changed lane's
 sign-off read the parasitics of 113 of their nets only in part, and the
 stage's own timing read those nets without wires. A seventh round, with the
 names mended and every new net's wires read, found the sum 42.7 ps short at SS
-and closed it with SLVT cells (Round 7, below). The ECO now adds 150 cells,
-moves none, meets setup at SS (+10.1 ps, the base revision's own ``span_ready``
-path) and hold at SS and FF in both modes, and routes clean. The figures below
-are from ``make lane-eco`` at commit f4f437a unless a row says otherwise.
+and closed it with SLVT cells (Round 7, below). The changed lane's sign-off
+then found 14 more nets without parasitics: the base cells that the ECO gives
+another master lost their escaped names (Round 8). The ECO now adds 150 cells,
+moves none, meets setup at SS (+7.5 ps, into ``in_ready``) and hold at SS and
+FF in both modes, and routes clean. The figures below are from ``make
+lane-eco`` at commit 6161fee, in the release run's clone, unless a row says
+otherwise.
 
 Counting
 --------
@@ -105,11 +108,12 @@ stitched after its twin.
    eco: legalization moved the new cells 1.47 um on average, at most 6.69 um (eco_solder_carry_4), 42 over 2 um
    eco: 304 nets touched, 150 wires taken out
    eco_check:   SLVT cells added: 44
-   eco_timing: func SS setup worst +10.1 ps, total 0.0 ps, 0 endpoints failing
+   eco_timing: func SS setup worst +7.5 ps, total 0.0 ps, 0 endpoints failing
    eco_timing: func SS clock 7765 registers from 202.8 to 224.8 ps, mean 213.8 ps
    eco_timing: func SS slew limit misses 0, load limit misses 0
+   eco_timing: loop in_ready   +7.5 ps  u_resort.out_data[1]$_SDFFE_PP0P_/QN -> u_merger.in_ready$_SDFF_PP0_/D
    eco_timing: func FF hold worst +8.5 ps, total 0.0 ps, 0 endpoints failing
-   eco_timing: shift FF hold worst +8.7 ps, total 0.0 ps, 0 endpoints failing
+   eco_timing: shift FF hold worst +9.2 ps, total 0.0 ps, 0 endpoints failing
    eco_timing: hold into the patch's flops +10.1 ps at u_merger.solder_limit[11]$_SDFFE_PP0P_/SI
 
 The router reported no violations.
@@ -129,11 +133,13 @@ group.
      - Base
      - Trial, rerun
      - Round 6, new nets partly without wires
-     - Round 6, every wire read
-     - ECO (Round 7)
+     - Round 6, every new net's wires read
+     - Round 7, SLVT sum
+     - ECO (Round 8)
    * - Cells added, moved
      -
      - 149, 0
+     - 150, 0
      - 150, 0
      - 150, 0
      - 150, 0
@@ -143,22 +149,26 @@ group.
      - +3.1, 0
      - -42.7, 7
      - +10.1, 0
+     - +7.5, 0
    * - Worst path into ``solder_limit`` at SS (ps)
      -
      -
      - +3.1
      - -42.7
      - +67.4
+     - +63.9
    * - Worst ``cfg_rdata`` setup (ps)
      - +45.8
      - -159.2
      - +18.2
      - +18.2
      - +18.4
+     - +18.4
    * - func SS hold, worst (ps)
      - +26.4
      - +25.4
      - +25.5
+     - +26.4
      - +26.4
      - +26.4
    * - func FF hold, worst (ps)
@@ -167,47 +177,55 @@ group.
      - +7.0
      - not run
      - +8.5
+     - +8.5
    * - shift SS hold and FF hold, worst (ps)
      - +23.5, +9.0
      - +23.1, +7.0
      - +23.5, +7.0
      - not run
      - +22.2, +8.7
+     - +23.1, +9.2
    * - Loop into ``in_ready`` (ps)
      - +78.9
      - -66.1
      - +26.7
      - +23.6
      - +22.4
+     - +7.5
    * - Loop into ``reopened`` (ps)
      - +154.7
      - +44.4
      - +71.1
      - +68.0
      - +66.6
+     - +55.1
    * - Loop into ``emit_valid`` (ps)
      - +105.4
      - -39.7
      - +56.1
      - +53.0
      - +52.1
+     - +33.2
    * - Loop into ``winding`` (ps)
      - +55.6
      - +54.0
      - +57.7
      - +55.6
      - +54.7
+     - +51.2
    * - Loop into the span registers (ps)
      - +37.8
      - -1.0
      - +24.5
      - +21.8
      - +18.3
+     - +10.7
    * - Merger registers to merger registers (ps)
      - +87.7
      - +17.4
      - +69.3
      - +69.3
+     - +69.8
      - +69.8
    * - Register clock latency at SS, min to max (ps)
      - 202.7 to 224.3
@@ -215,18 +233,22 @@ group.
      - 202.8 to 224.9
      -
      - 202.8 to 224.8
+     - 202.8 to 224.8
    * - Slew and load limit misses, every mode and corner
      - 0
      -
      - 0
      - 0 at func SS
      - 0
+     - 0
 
-The column "every wire read" is the first ``make lane-eco`` with the names
-mended, at commit f7e9204, which stopped at the func SS setup miss, so its
-other modes and corners were not timed. The loop figures of Round 6 as
-recorded rest on the same partial wires and read 1 to 3 ps better than with
-them.
+The column "every new net's wires read" is the first ``make lane-eco`` with
+the new flops' names mended, at commit f7e9204, which stopped at the func SS
+setup miss, so its other modes and corners were not timed. Round 7 is
+``make lane-eco`` at f4f437a. Until Round 8 the span end flops that the ECO
+resizes in place (``u_resort.out_data`` bits 1, 6, 7 and 8) were read without
+the wires of their output nets, so the loop figures of Rounds 6 and 7 read up
+to 19 ps better than the layout is.
 
 How it got there
 ----------------
@@ -298,6 +320,17 @@ and the worst paths at SS were read before the next.
        with SLVT fill for the gaps beside them. The lane flow allows SLVT
        where timing needs it, within the specification's 32% share.
 
+   * - 8
+     - 150
+     - +7.5
+     - The changed lane's sign-off failed its parasitics (14 nets without
+       or with partial parasitics at every corner), and its power and drop,
+       which could not read ``u_resort.out_data\[1\]``. A base cell given
+       another master in place was created again under the patch's name,
+       with bare brackets, where the database escapes them. Fix: the new
+       instance keeps the old one's name. With those nets' wires read, the
+       loop into ``in_ready`` keeps +7.5 ps.
+
 The smallest count that closes timing is therefore 150, the budget itself.
 Round 4 shows that 160 cells close with 5 ps to spare and the simpler
 high-bit adder.
@@ -305,23 +338,21 @@ high-bit adder.
 What failed or went unchecked
 -----------------------------
 
-- The SS margin is small: +3.1 ps into ``solder_limit[17]`` through the
-  lookahead, and the ``cfg_rdata`` paths keep +18.2 ps against +45.8 in the
-  base. Detailed routing is not repeatable with four threads: the same patch
-  gave +3.0 ps in one run and +1.4 ps in another.
-- FF hold fell from +8.5 to +7.0 ps. The worst path is the scan path from
-  ``u_merger.solder_limit[17]`` to ``u_merger.newest_width_limit[17]``, the
-  flop that followed its twin in the chain before the patch.
-- The loop keeps less than before (``in_ready`` +26.7 ps against +78.9), but
-  the merger-to-merger figure that the lane's 60 ps reserve applies to is
-  +69.3 ps. The lane's own ``routed_timing.tcl`` was not run on the ECO.
-- Equivalence of the ECO netlist to the changed RTL was not run, nor the
-  proof with ``MIN_SPACE_SOLDER`` tied to ``MIN_SPACE`` against the base
-  (finding L14). The check above simulates next states over random register
-  values and is no proof. The 19 cells changed in place are part of that
-  check, as every register's next state is compared.
-- Scan shift through the ECO netlist, antennas, DRC and LVS of the GDS,
-  sign-off of the lane, and the top on the ECO lane's views were not run.
+- The loop into ``in_ready`` keeps +7.5 ps at SS, against +78.9 before the
+  change, and the span registers +10.7 ps. The 60 ps that the base keeps is
+  the room that the change was allowed to take, and the changed loop meets
+  timing with no more than that. The merger-to-merger paths keep +69.8 ps.
+- ``eco_check.py`` and ``eco_timing.tcl`` read every new net only after
+  Round 8. Until then two faults of the names hid 46 ps of setup at SS in
+  Round 6 and 15 ps of the loop in Round 7, and only the
+  changed lane's sign-off found them. Neither script compares the names that
+  the database holds with those that the extraction writes.
+- The proof with ``MIN_SPACE_SOLDER`` tied to ``MIN_SPACE`` against the base
+  netlist (finding L14) was not run. The ECO netlist is proved equal to the
+  changed RTL (``release_1_0``), and ``eco/equal_thresholds.sh`` proves the
+  changed merger's RTL equal to the base's with equal thresholds.
+- The lane's own ``routed_timing.tcl`` was not run on the ECO. Its sign-off's
+  timing was.
 - ``eco_check.py`` was seen to fail on a copy of the ECO DEF with the OA33x2
   moved one site (1 base cell moved, 151 over 150), and ``eco_timing.tcl`` on
   the round 5 layout (func SS misses setup).

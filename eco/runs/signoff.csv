@@ -2,21 +2,22 @@ name,figure,value
 ebe_lane,bench_alternating_ceiling_per_kcycle,562
 ebe_lane,bench_alternating_crossings_per_kcycle,530
 ebe_lane,bench_crossings_per_kcycle,924
-ebe_lane,bench_cycles,14148
+ebe_lane,bench_cycles,14152
 ebe_lane,bench_handoff_bound_per_kcycle,795
 ebe_lane,bench_handoff_crossings_per_kcycle,759
-ebe_lane,cell_area_um2,5519.11
+ebe_lane,cell_area_um2,5547.02
+ebe_lane,cells_changed,150
 ebe_lane,core_area_um2,13817.7
 ebe_lane,die_area_um2,14360.9
 ebe_lane,excepted_endpoints,0
 ebe_lane,exceptions,2
-ebe_lane,hold_slack_ns,0.00798
+ebe_lane,hold_slack_ns,0.008459
 ebe_lane,period_ns,0.66667
-ebe_lane,power_mw,64.3542
-ebe_lane,setup_slack_ns,0.010083
-ebe_lane,synth_cells,29231
-ebe_lane,timed_endpoints,31978
-ebe_lane,wire_length_um,196078
+ebe_lane,power_mw,64.4765
+ebe_lane,setup_slack_ns,0.007504
+ebe_lane,synth_cells,30091
+ebe_lane,timed_endpoints,32094
+ebe_lane,wire_length_um,199437
 ebe_top,bench_alternating_ceiling_per_kcycle,507
 ebe_top,bench_alternating_crossings_per_kcycle,375
 ebe_top,bench_crossings_per_kcycle,908
