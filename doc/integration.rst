@@ -234,12 +234,14 @@ The change is an ECO on the routed base lane: 150 cells added and none moved, wi
 Known limits
 ------------
 
-* The SRAMs are the kit's fakeram views. Their timing is typical only and carries a 10% derate, so every figure that rests on them is an estimate, and they are empty cells in the GDS. A product needs real memories in their place and its timing checked again.
+* The SRAMs are the kit's fakeram views. Their timing is typical only and carries a 10% derate, so every figure that rests on them is an estimate: the slack of every path into or out of an SRAM, the SRAMs' share of the power (4 mW for each 256x64 and 2.5 mW for each 256x32), and the drop figures, which rest on that power. They are empty cells in the GDS. A product needs real memories in their place and its timing checked again.
 * The block is constrained in two modes, ``func`` and ``shift``, with ``scan_en`` held constant in each. Scan capture and the change of ``scan_en`` between shift and capture are not timed.
 * A head that holds ``span_ready`` low long enough fills its lane's FIFO, and the shared stream then stops for every head until it resumes.
 * Edges beyond the line and bin limits are dropped and counted, not recovered.
 * Only static drop is analysed. Dynamic drop and current density are not.
-* The ``span_ready`` inputs enable about 100 span registers behind each lane pin, so their window is the narrowest of the block's ports. The block meets their budget with at least +11.8 ps of setup and +10.9 ps of hold to spare in its own sign-off, and +10.5 ps and +17.3 ps read flat with the lanes (``top_signoff_third``, ``top_column_clock``).
+* The ``span_ready`` inputs enable about 100 span registers behind each lane pin, so their window is the narrowest of the block's ports. The block meets their budget with at least +11.8 ps of setup and +10.9 ps of hold to spare in its own sign-off, and +10.5 ps and +17.3 ps read flat with the lanes (``release_1_0``).
+* Global routing of the top leaves 1 to 2 tracks of overflow on a few M4 edges in the spine. Detailed routing has no violation, and the sign-off runs pass, but the overflow is not removed (``top_overflow``).
+* In the changed revision the span merger's loop keeps +7.5 ps of setup at SS (+78.9 ps in the base revision), so the changed lane has no room left for a further change in that loop.
 * ``LANES`` is fixed by synthesis. A different count needs a new top.
 * In the changed revision, software that writes only ``MIN_SPACE`` gets a different result for the solder-mask class than the base revision gives. Write ``MIN_SPACE_SOLDER`` to the same value to keep the base behaviour.
-* Whether each revision has signed off at each level is recorded in runs/.
+* Each revision's sign-off at each level is recorded in runs/ (``release_1_0``).

@@ -404,4 +404,4 @@ The changed revision adds a second gap threshold for the solder-mask class. It i
 
 When a crossing opens a span and a closed span is held, the merger compares the gap with ``MIN_SPACE_SOLDER`` if the crossing's class bit 0 is set, and with ``MIN_SPACE`` otherwise. Everything else follows the Interface page. The top already forwards word 0x103 in every lane window, broadcast writes included. Both thresholds reset to 0. If your software writes only ``MIN_SPACE``, the solder-mask class gets a different result than in the base revision, so write ``MIN_SPACE_SOLDER`` with the same value to keep the base behaviour.
 
-The class of the opening crossing is known only when that crossing arrives, after the held span's limit has been summed. The changed merger therefore keeps a second sum, of the span's end and ``MIN_SPACE_SOLDER``, in 19 more flops loaded with the first, compares the crossing's ``x`` with both sums, and selects the result by class bit 0 (bit 19 of the merger's crossing word). The select then adds one gate to the loop, inside the 60 ps of slack that the base revision keeps on the gap compare's paths. The configuration block gets ten flops for ``MIN_SPACE_SOLDER``, a full address decode for each rule register's load and a read-back path. The new flops join existing clock leaves and an existing scan chain. At most 150 cells may be added or moved in a lane; the trial ECO's count is in the run records. The changed RTL is kept as a patch applied to a copy of the base RTL, the ECO is proved equivalent to it, and the changed revision has its own sign-off configuration with the same limits and with the frozen parts of the base layout listed.
+The class of the opening crossing is known only when that crossing arrives, after the held span's limit has been summed. The changed merger therefore keeps a second sum, of the span's end and ``MIN_SPACE_SOLDER``, in 19 more flops loaded with the first, compares the crossing's ``x`` with both sums, and selects the result by class bit 0 (bit 19 of the merger's crossing word). The select adds one gate to the loop, and the second sum adds loads on the span end's flops. In the ECO these take 71 ps of the 78.9 ps that the base revision's loop into ``in_ready`` has at SS, more than the 60 ps kept for them, and the changed loop meets timing with +7.5 ps. The second sum is built of SLVT cells, since its ripple from ``MIN_SPACE_SOLDER`` missed setup by 43 ps in LVT. The configuration block gets ten flops for ``MIN_SPACE_SOLDER``, a full address decode for each rule register's load and a read-back path. The new flops join existing clock leaves and an existing scan chain. At most 150 cells may be added or moved in a lane, and the ECO adds 150 and moves none. The changed RTL is kept as a patch applied to a copy of the base RTL, the ECO is proved equivalent to it, and the changed revision has its own sign-off configuration with the same limits and with the frozen parts of the base layout listed.

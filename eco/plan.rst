@@ -55,7 +55,7 @@ At most 150 cells may be added or moved in a lane. The first estimate of 118 cel
    * - Select and class-bit inverter
      - 2
 
-That trial misses setup at SS, on the sum's ripple carry and on the loop, so the count that closes timing is still open.
+That trial missed setup at SS, on the sum's ripple carry and on the loop. Eight rounds brought the ECO to 150 cells added and none moved, with the second sum in SLVT cells and setup met at SS (+7.5 ps into ``in_ready``), as its run record ``lane_eco_trial`` gives item by item.
 
 Physical ECO
 ------------
