@@ -165,12 +165,12 @@ The Specification's Late change section and the ECO plan (eco/plan.rst) were giv
      - A select of the limit ahead of the compare puts the class bit, with 19 select loads and a buffer or two, in series with the compare. It settles 40 to 70 ps after ``space_limit`` and costs more than the 60 ps kept in the loop.
      - serious
      - The class bit selects the result of two parallel compares (``x < solder_limit`` and ``x < space_limit``), so it drives one gate in the loop.
-     - The changed RTL (eco/rtl.patch). The trial ECO on a copy of the routed lane (``lane_eco_trial``) misses the loop into ``in_ready`` by 66 ps at SS, mostly on the span end's added load and a weak select gate. Open.
+     - The changed RTL (eco/rtl.patch). The trial ECO missed the loop into ``in_ready`` by 66 ps at SS. The final ECO keeps +7.5 ps there and +69.8 ps from merger register to merger register, and the changed lane's sign-off passes (``lane_eco_trial``, ``release_1_0``).
    * - L2
      - New flops on frozen clock leaves load them more, so the leaves' slew and delay rise, and the loop's launch moves.
      - moderate
      - Spread the new flops over leaves with spare load, check each leaf against the limits, and time the whole lane after the ECO.
-     - Trial ECO: the rule gate's leaf went from 20 to 30 sinks and four merger leaves to 19 to 29, under the base's largest leaf of 55. The whole lane was timed after it. Slew against the limits was not checked. Open with the ECO.
+     - The ECO: the rule gate's leaf went from 20 to 30 sinks and four merger leaves to 19 to 29, under the base's largest leaf of 55. The whole lane was timed after it, with no slew or load limit missed in any mode or corner, and the changed lane's sign-off passes its clock and electrical checks (``lane_eco_trial``, ``release_1_0``).
    * - L3
      - The Specification names a 10-bit threshold select ahead of the compare, which would put an adder in the loop. The plan builds two sums instead.
      - moderate
@@ -205,22 +205,22 @@ The Specification's Late change section and the ECO plan (eco/plan.rst) were giv
      - A synchronous reset of flops behind a gate that opens only on writes never reaches them.
      - moderate
      - The rule gate's enable already includes the reset (``rule_write | rst``), and the new register takes the core reset with the other rule registers, as the Interface page gives for them.
-     - The lane ``solder`` run resets in mid-traffic with both thresholds set and reads 0x103 in the first cycle after. A four-state reset of the changed lane's RTL was simulated once outside the project's scripts. The project's reset check has not been run on the changed revision.
+     - The lane ``solder`` run resets in mid-traffic with both thresholds set and reads 0x103 in the first cycle after. The project's four-state reset check of the changed RTL runs in ``make eco-signoff`` (``release_1_0``).
    * - L10
      - ``solder_limit`` without a reset, or with another reset than the ECO's flops, breaks equivalence or gives X after reset.
      - minor
      - ``solder_limit`` resets like ``space_limit``.
-     - The changed RTL. Equivalence of the ECO netlist: not run yet.
+     - The changed RTL. The equivalence checker proves the ECO's routed netlist equal to the changed RTL through the changed synthesis (``release_1_0``).
    * - L11
      - The new flops stitched far from their neighbours, on another leaf, lengthen and unbalance a chain and may break shift hold.
      - moderate
      - Stitch each new register beside the base register that it sits next to, and time shift hold at FF.
-     - Trial ECO: each new flop is stitched after its twin in the same chain (chains of 1,934 became 1,934, 1,938, 1,959 and 1,934), and shift hold at FF is +7.0 ps. Scan shift of the ECO netlist: not run yet.
+     - The ECO: each new flop is stitched after its twin in the same chain (chains of 1,934 became 1,934, 1,938, 1,959 and 1,934), and shift hold at FF is +9.2 ps. Scan shift of the ECO netlist at both levels runs in ``make eco-signoff`` (``release_1_0``).
    * - L12
      - The 118-cell estimate leaves out load enables, buffers, hold cells and the second compare, and may come to 160 to 230 cells against 150.
      - serious
      - Count from a trial ECO, item by item, and keep a reserve.
-     - Trial ECO: 149 cells added, 0 moved, 7 removed, item by item in the plan, but it misses setup. Open.
+     - The ECO: 150 cells added, 0 moved, 19 given another master in place and 5 removed, item by item in ``lane_eco_trial``. The changed lane's sign-off counts the same and passes its goal of 150.
    * - L13
      - Taking the whole fan-in cones of the loop's registers from a new netlist replaces most of the merger and its timing closure.
      - serious
@@ -240,7 +240,7 @@ The Specification's Late change section and the ECO plan (eco/plan.rst) were giv
      - The plan does not list the changed revision's views and project scripts.
      - moderate
      - The hand-off lists every view of both revisions at both levels, and make builds them.
-     - Not done yet.
+     - ``make handoff`` writes both revisions at both levels, and ``make eco-signoff`` runs every project script on the changed revision (``release_1_0``).
    * - L17
      - Bits 31:10 of 0x103 are not specified.
      - minor
@@ -250,4 +250,4 @@ The Specification's Late change section and the ECO plan (eco/plan.rst) were giv
      - ECO routing into the crowded merger area with every base cell locked may detour the loop.
      - minor
      - Allow a counted number of base cells to move if the router fails.
-     - Trial ECO: the router ended with no violation, every base cell locked. The loop misses timing, so the fallback is still open.
+     - The ECO: the router ended with no violation, every base cell locked, and timing is met, so no base cell had to move.

@@ -434,3 +434,66 @@ overflow of a few trial global routes of the placed top.
      - 1 track
      -
      - reverted
+   * - ``lane_eco_trial``, Round 7: second sum in SLVT, ``make lane-eco`` at f4f437a
+     - lane
+     - routed ECO
+     - +10.1 (new nets partly without wires)
+     - 0
+     - +8.5 at FF
+     -
+     - 0
+     - 150 cells added, 0 moved
+   * - ``lane_eco_trial``, Round 8: resized cells keep their names, ``make lane-eco`` at 6161fee
+     - lane
+     - routed ECO
+     - +7.5
+     - 0
+     - +8.5 at FF
+     -
+     - 0
+     - 150 cells added, 0 moved, 44 SLVT
+   * - ``release_1_0``, base revision, whole sign-off run with the release bars
+     - lane
+     - routed, sign-off PASS (29 checks)
+     - +10.1
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 33,725 cells, die 14,361 um2, drop 0.19%
+   * - ``release_1_0``, base revision, whole sign-off run with the release bars
+     - top
+     - routed, sign-off PASS (30 checks)
+     - +11.8
+     - 0
+     - +6.9 at FF
+     - 1 to 2 tracks
+     - 0
+     - 45,569 cells, die 144,768 um2, drop 1.07% VSS
+   * - ``release_1_0``, changed revision, a run of its own with ``--record``
+     - lane
+     - routed ECO, sign-off PASS (28 checks)
+     - +7.5
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 33,870 cells, 150 changed, drop 0.19%
+   * - ``release_1_0``, changed revision, whole sign-off run with the release bars
+     - lane
+     - routed ECO, sign-off PASS (29 checks)
+     - +7.7
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 33,870 cells, 150 changed, drop 0.19%
+   * - ``release_1_0``, changed revision, whole sign-off run with the release bars
+     - top
+     - routed, sign-off PASS (30 checks)
+     - +12.5
+     - 0
+     - +6.9 at FF
+     - 1 to 2 tracks (base layout)
+     - 0
+     - 45,569 cells, die 144,768 um2, drop 1.07% VSS
