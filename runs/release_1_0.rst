@@ -178,6 +178,6 @@ What failed or went unchecked
   are not proofs.
 - The changed lane's loop into ``in_ready`` keeps +7.5 ps at SS.
 - Every figure that rests on the SRAMs' typical-only views is an estimate.
-- A CI run on a clean clone of 6161fee with an empty HOME passed 13 of 13
-  steps in 24 minutes. The commits after it change only documents and
-  records.
+- CI (``.ci/run`` with an empty HOME) passed 13 of 13 steps on a clean
+  clone of 6161fee in 24 minutes, and on one of 51c87b6, the release commit,
+  in 19 minutes.
