@@ -1,7 +1,7 @@
 Top: the spine's last global-route overflow
 ===========================================
 
-Global routing of the top has left one or two tracks of overflow in the spine since the first full pass, while detailed routing of the same layouts had no violation. The router reports each such edge with free tracks left, over its adjusted capacity only. Four changes were tried and judged at global route.
+Global routing of the top has left one or two tracks of overflow in the spine since the first full pass, while detailed routing of the same layouts had no violation. The router reports each such edge with free tracks left, over its adjusted capacity only. Four changes of layer settings and strap pitch were tried and judged at global route, and a fifth, which spreads the spine's logic away from the straps' via stacks, removed the overflow.
 
 Cause
 -----
@@ -36,7 +36,87 @@ Attempts
      - The via stacks under the M5 straps take M3 and M4 tracks in the overflowing gcells
      - Still 1 track, now on an edge at (397.3, 103.7), and the first routes overflowed more (1,023 tracks after the first pass, against 389). Reverted (judged at global route, in a scratch build).
 
-Result
-------
+Result of the first four
+------------------------
 
-The layout signed off in ``top_signoff_third`` ends global routing with 2 tracks of overflow on two edges (222.3, 103.2) and (379.6, 106.6), each with free tracks, and detailed routing has no violation. The miss stays in signoff/pending. What would remove it is less logic in those gcells: spreading the FIFO read multiplexers of columns 1 and 2 away from their clock clusters, which the spine's placement regions do not do today. That was not tried.
+The layout signed off in ``top_signoff_third`` ends global routing with 2 tracks of overflow on two edges (222.3, 103.2) and (379.6, 106.6), each with free tracks, and detailed routing has no violation. The miss stayed in signoff/pending. What would remove it is less logic in those gcells, by spreading the FIFO read multiplexers of columns 1 and 2 away from their clock clusters, which the spine's placement regions did not do then.
+
+Spreading the logic at the cause
+--------------------------------
+
+The fifth attempt leaves the grid alone and keeps logic out of the gcells that the via stacks cut. Global placement now sees a partial blockage over each M5 strap pair in the spine and 0.6 um either side of it, which holds the cell density there to a set value (flow/ebe_top/regions.tcl, released again after global placement so that the legalizer keeps the taps and end caps under them). The spine's regions are sized for that lost room and given more room in all, so that a column's read multiplexers can spread along the spine rather than pack beside its clock cluster. Each setting was judged at global route in a scratch build of the top, placed on the lane views that carry the scan enable's checks (the last three rows) or on the earlier ones (the first four).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band density
+     - Band reach
+     - Region fill
+     - First routes
+     - Overflow at the end of global route
+   * - none (before)
+     - none
+     - 90%
+     - 3,480 tracks
+     - 2 tracks on 2 edges, 1 after repair
+   * - 30%
+     - 0.6 um
+     - 90%
+     - 2,668
+     - 0 (the same with 4 and 8 threads)
+   * - 40%
+     - 0.6 um
+     - 90%
+     - 2,444
+     - 0, then 1 track after repair at (84.4, 100.3)
+   * - 30%
+     - 1.2 um
+     - 90%
+     - 2,255
+     - 8 tracks, 1 after repair
+   * - 30%
+     - 0.6 um
+     - 90%
+     - 3,167
+     - 4 tracks, 0 after repair
+   * - 30%
+     - 0.6 um
+     - 80%
+     - 2,035
+     - 0
+   * - 25%
+     - 0.6 um
+     - 80%
+     - 1,631
+     - 0
+
+The bands alone left the result at the mercy of small changes elsewhere: the same bands ended with no overflow on the earlier lane views and with 4 tracks on the new ones. With the regions at 80% as well, both densities tried ended clean, and 25% gave the fewest first-route overflows, so the flow keeps 25%, 0.6 um and 80%. The columns' regions grow from about 85 um to 113 um of the spine (40% full against 54%)::
+
+    [INFO FLW-7116] 131 strap bands at 25% density cover 28% of the spine
+    [INFO FLW-7112] Region spine_column_1: 4681 cells in 181.4 to 294.9 um, 40% full
+    [INFO GRT-9038] Overflow of the first routes: 1631 tracks on 1366 gcell edges, 229 edges short of tracks.
+    Total          6446041        700772           10.87%             0 /  0 /  0
+    [INFO GRT-9011] Tightest area (380.8, 101.5) (383.0, 103.7) um: 108% of what detailed routing can fill; 0.0% of the die is above 100%.
+
+The incremental routes after ``repair_design`` and the hold repair add no overflow, and detailed routing has no violation. Routed timing of the top (make top-final) moved as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Routed top
+     - Before
+     - After
+   * - func setup at SS
+     - +11.8 ps
+     - +16.7 ps
+   * - func hold at FF
+     - +6.9 ps
+     - +7.2 ps
+   * - shift hold at FF
+     - +5.4 ps
+     - +7.2 ps
+   * - global-route overflow
+     - 2 tracks
+     - 0
+
+The row ``ebe_top_overflow`` has left signoff/pending. The same layout serves the changed revision, whose top differs only in the lane's GDS and views. The whole sign-off of both revisions on this layout is in the 1.1 release record.

@@ -18,5 +18,17 @@ foreach region [$block getRegions] {
 }
 utl::info FLW 7120 "Released $released placement regions."
 
+# Remove the strap bands' partial blockages
+# They have spread the logic, and the legalizer would fail the taps and end
+# caps that stand under them.
+set removed 0
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] > 0} {
+    odb::dbBlockage_destroy $blockage
+    incr removed
+  }
+}
+utl::info FLW 7121 "Removed $removed strap band blockages."
+
 # Stitch the scan chains by placement.
 source [file join [file dirname [info script]] .. scripts scan_stitch.tcl]

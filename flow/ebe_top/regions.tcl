@@ -238,15 +238,66 @@ foreach inst $free {
   dict set group_of $inst west
 }
 
-# Size every region for its cells at 90% of the placement density, so that
-# global placement can reach its target inside each one. Each column's
+# Limit the cell density beside the M5 straps
+# Each M5 strap pair's via stacks land on every M2 rail under it and take M3
+# and M4 tracks from the gcells beside it, which global routing then gives
+# 16 or 17 tracks against 20 to 25 elsewhere. Read multiplexers packed
+# there overflowed M4 in the spine's middle rows. A partial blockage over
+# each pair and one gcell either side keeps the logic there sparser.
+set strap_density $::env(SPINE_STRAP_DENSITY)
+set strap_reach [expr {round($::env(SPINE_STRAP_REACH) * $dbu)}]
+set strap_spans {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M5"} {
+        continue
+      }
+      if {[$wire yMin] < $spine_high && [$wire yMax] > $spine_low} {
+        lappend strap_spans [list [$wire xMin] [$wire xMax]]
+      }
+    }
+  }
+}
+set bands {}
+foreach span [lsort -integer -index 0 $strap_spans] {
+  lassign $span low high
+  set low [expr {max([$core xMin], $low - $strap_reach)}]
+  set high [expr {min([$core xMax], $high + $strap_reach)}]
+  if {[llength $bands] && $low <= [lindex $bands end 1]} {
+    lset bands end 1 [expr {max($high, [lindex $bands end 1])}]
+  } else {
+    lappend bands [list $low $high]
+  }
+}
+if {![llength $bands]} {
+  utl::error FLW 7115 "No M5 strap crosses the spine."
+}
+set banded 0
+foreach band $bands {
+  lassign $band low high
+  create_blockage -region [list [expr {double($low) / $dbu}] [expr {double($spine_low) / $dbu}] \
+    [expr {double($high) / $dbu}] [expr {double($spine_high) / $dbu}]] -max_density $strap_density
+  incr banded [expr {$high - $low}]
+}
+set band_share [expr {double($banded) / ([$core xMax] - [$core xMin])}]
+utl::info FLW 7116 [format "%d strap bands at %d%% density cover %.0f%% of the spine" \
+  [llength $bands] $strap_density [expr {100.0 * $band_share}]]
+
+# Size every region for its cells at SPINE_REGION_FILL of the density that
+# the placement target and the strap bands allow, so that global placement
+# can reach its target inside each one, and the read multiplexers have room
+# beside their column's clock cluster. Each column's
 # region lies over its lanes' spine pins, east of its western neighbour,
 # and is widened east where its cells need more room. The spine between
 # regions is left to clock and repair buffers. The west region starts 3 um
 # into the spine: the west ports' buffers join no region, and would
 # otherwise be pushed out beside the lanes, where their wires crowd the
 # 4 um margin.
-set density [expr {0.9 * $::env(PLACE_DENSITY)}]
+set density [expr {$::env(SPINE_REGION_FILL) * ((1.0 - $band_share) * $::env(PLACE_DENSITY) + $band_share * min($strap_density / 100.0, $::env(PLACE_DENSITY)))}]
 set spine_height [expr {$spine_high - $spine_low}]
 foreach entry $lanes {
   dict unset group_of [lindex $entry 1]
