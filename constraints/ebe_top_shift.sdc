@@ -14,9 +14,6 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# Hold scan_en high in this mode.
-set_case_analysis 1 [get_ports scan_en]
-
 # Port drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
@@ -51,6 +48,20 @@ set_input_delay {*}$fabric -max 3000 $fabric_inputs
 set_input_delay {*}$fabric -min 0 $fabric_inputs
 set_output_delay {*}$fabric -max 3000 $fabric_outputs
 set_output_delay {*}$fabric -min 0 $fabric_outputs
+
+# Scan enable
+# scan_en takes the same budget against both shift clocks with both values
+# live, so that shift, the capture cycle and the enable's own paths to every
+# scan flop and clock gate are timed. Each clock's registers are timed
+# against that clock's budget. The budget on the other clock reaches them
+# as a crossing, which is bounded by one shift period, since the 666.67 ps
+# bound of the clock crossings below would count the 3000 ps budget in.
+set_input_delay {*}$core -max 3000 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
+set_input_delay {*}$fabric -max 3000 -add_delay [get_ports scan_en]
+set_input_delay {*}$fabric -min 0 -add_delay [get_ports scan_en]
+set_max_delay -ignore_clock_latency 10000 -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks hclk]
+set_max_delay -ignore_clock_latency 10000 -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk]
 
 # Core reset, as in the functional mode
 # rst_n is asynchronous and enters only a two-flop synchronizer. Bound its

@@ -49,6 +49,33 @@ foreach side $sides {
   puts "routed_timing: $mode $corner $check [summary $side]"
 }
 
+# Report the scan enable's own paths in the shift mode
+# The enable is live there, so its paths to the scan flops, the clock gates
+# and the lanes' pins must all be timed.
+if {$mode eq "shift"} {
+  foreach side $sides {
+    set check [expr {$side eq "max" ? "setup" : "hold"}]
+    set paths [find_timing_paths -path_delay $side -through [get_ports scan_en] \
+      -group_path_count 1000000 -endpoint_path_count 1 -sort_by_slack]
+    set groups [dict create]
+    foreach path $paths {
+      set pin [get_property $path endpoint]
+      set cell [get_property [$pin instance] ref_name]
+      set kind [expr {[string match ICG* $cell] ? "clock gate" : [string match ebe_lane $cell] ? "lane" : "flop"}]
+      dict lappend groups "$kind [get_property $pin lib_pin_name]" [list [get_property $path slack] [get_full_name $pin]]
+    }
+    if {![dict size $groups]} {
+      puts "routed_timing: FAIL, no $check path from scan_en is timed in the shift mode"
+      exit 1
+    }
+    dict for {group found} $groups {
+      lassign [lindex [lsort -real -index 0 $found] 0] slack pin
+      puts [format "routed_timing: %s %s scan_en %s to %d %s pins, worst %+.1f ps at %s" $mode $corner \
+        $check [llength $found] $group $slack $pin]
+    }
+  }
+}
+
 # Report the tree: register latency and the SRAM clock pins' lead, each
 # midway between early and late
 if {$mode eq "func"} {

@@ -15,10 +15,15 @@ read_spef $::env(SPEF)
 
 # Read the functional constraints without the port drivers
 # write_timing_model would count the driver's delay into every arc, and the
-# top drives the pins with cells of its own.
+# top drives the pins with cells of its own. scan_en is left free with the
+# lane's spine input budget, so that the view carries its checks and the
+# top's shift mode can time the enable into the lane.
 set source [open $::env(SDC)]
 set kept [lsearch -all -inline -not -regexp [split [read $source] \n] {^\s*set_driving_cell\s}]
 close $source
+set kept [lsearch -all -inline -not -regexp $kept {^\s*set_case_analysis\s.*scan_en}]
+lappend kept {set_input_delay {*}$core -max 323 [get_ports scan_en]}
+lappend kept {set_input_delay {*}$core -min 17 [get_ports scan_en]}
 set views_sdc [file join $::env(WORK) [file rootname [file tail $::env(SDC)]]_views.sdc]
 set copy [open $views_sdc w]
 puts $copy [join $kept \n]
