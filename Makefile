@@ -187,22 +187,120 @@ pieces:
 # of each mode, each from the level's final layout and its whole sign-off
 # run, which must have passed. Run `make signoff` first. The changed top's
 # database is the base top's, which the late change leaves as it is; its
-# GDS, netlist and views are those of the changed revision.
+# GDS, netlist and views are those of the changed revision. The SDC is the
+# project's, written out in plain commands with the port budgets' reference
+# pin, and each level's is then read back from the hand-off as an integrator
+# reads it. HANDOFF_REVISIONS=base takes the base revision alone.
 HANDOFF ?= build/handoff
-.PHONY: handoff
+HANDOFF_WORK ?= build/handoff_work
+HANDOFF_REVISIONS ?= base changed
+.PHONY: handoff handoff-views
 handoff:
 	$(MAKE) --no-print-directory top-views
-	for level in ebe_lane ebe_top; do \
-	  $(PYTHON) scripts/handoff.py --revision base --level $$level --build build/$$level \
-	    --signoff build/signoff/$$level --database build/$$level/orfs/results/asap7/$$level/base/6_final.odb \
-	    --out $(HANDOFF)/base/$$level || exit 1; \
+	$(MAKE) --no-print-directory handoff-views
+
+# Sources of each revision's views
+HANDOFF_BUILD_base_ebe_lane = build/ebe_lane
+HANDOFF_BUILD_base_ebe_top = build/ebe_top
+HANDOFF_BUILD_changed_ebe_lane = $(ECO_LANE)
+HANDOFF_BUILD_changed_ebe_top = $(ECO_TOP)
+HANDOFF_SIGNOFF_base = build/signoff
+HANDOFF_SIGNOFF_changed = $(ECO_TREE)/build/signoff
+HANDOFF_DATABASE_base_ebe_lane = build/ebe_lane/orfs/results/asap7/ebe_lane/base/6_final.odb
+HANDOFF_DATABASE_base_ebe_top = build/ebe_top/orfs/results/asap7/ebe_top/base/6_final.odb
+HANDOFF_DATABASE_changed_ebe_lane = $(ECO_RESULTS)/6_final.odb
+HANDOFF_DATABASE_changed_ebe_top = $(HANDOFF_DATABASE_base_ebe_top)
+
+# Cells that each revision's netlists use: the changed lane's second gap sum is SLVT
+HANDOFF_FLAVOURS_base_ebe_lane = LVT
+HANDOFF_FLAVOURS_base_ebe_top = LVT
+HANDOFF_FLAVOURS_changed_ebe_lane = LVT SLVT
+HANDOFF_FLAVOURS_changed_ebe_top = LVT
+
+# kit_libs: corner, flavours
+kit_libs = $(foreach flavour,$(2),$(foreach group,AO INVBUF OA SEQ SIMPLE,\
+  $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(flavour)_$(1)_nldm_2*.lib*)))
+HANDOFF_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavour,L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) $(SRAM_LEFS)
+READBACK_STA ?= sta
+
+# run_handoff_sdc: level, build folder, sign-off run, lane views (top only), out folder
+# Both modes side by side, each in a session of its own.
+define run_handoff_sdc
+	rm -rf $(5) && mkdir -p $(5)
+	pids=""; \
+	for mode in func shift; do \
+	  DESIGN=$(1) MODE=$$mode SDC=constraints/$(1)_$$mode.sdc NETLIST=$(2)/final/$(1).v \
+	  SPEF_SS=$(3)/parasitics/SS.spef SPEF_FF=$(3)/parasitics/FF.spef \
+	  LEFS='$(HANDOFF_LEFS) $(if $(4),$(4)/ebe_lane.lef)' \
+	  LIBS_SS='$(call kit_libs,SS,LVT SLVT) $(SRAM_LIBS) $(if $(4),$(4)/ebe_lane_ss.lib)' \
+	  LIBS_FF='$(call kit_libs,FF,LVT SLVT) $(SRAM_LIBS) $(if $(4),$(4)/ebe_lane_ff.lib)' \
+	  OUT=$(5)/$(1)_$$mode.sdc WORK=$(5)/$$mode \
+	  $(OPENROAD_EXE) -exit -no_init -no_splash -threads 2 scripts/handoff_sdc.tcl > $(5)/$$mode.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	grep -h '^handoff_sdc' $(5)/func.log $(5)/shift.log; \
+	if [ $$failed -ne 0 ]; then tail -5 $(5)/func.log $(5)/shift.log; exit 1; fi
+endef
+
+# run_handoff_readback: revision, level
+# The SRAMs' views are typical only; the top reads the lane's delivered views.
+define run_handoff_readback
+$(PYTHON) scripts/handoff_readback.py --label $(1) --level $(2) --views $(HANDOFF)/$(1)/$(2) \
+  --libs-ss '$(call kit_libs,SS,$(HANDOFF_FLAVOURS_$(1)_$(2))) $(if $(filter ebe_top,$(2)),$(HANDOFF)/$(1)/ebe_lane/ebe_lane_ss.lib,$(SRAM_LIBS))' \
+  --libs-ff '$(call kit_libs,FF,$(HANDOFF_FLAVOURS_$(1)_$(2))) $(if $(filter ebe_top,$(2)),$(HANDOFF)/$(1)/ebe_lane/ebe_lane_ff.lib,$(SRAM_LIBS))' \
+  --sta $(READBACK_STA) --jobs 4 --work $(HANDOFF_WORK)/$(1)/$(2)/readback
+endef
+
+# handoff_revision: revision
+# The constraints of both levels, then their views.
+define handoff_revision
+.PHONY: handoff-views-$(1)
+handoff-views-$(1):
+	$$(call run_handoff_sdc,ebe_lane,$$(HANDOFF_BUILD_$(1)_ebe_lane),$$(HANDOFF_SIGNOFF_$(1))/ebe_lane,,$$(HANDOFF_WORK)/$(1)/ebe_lane)
+	$$(call run_handoff_sdc,ebe_top,$$(HANDOFF_BUILD_$(1)_ebe_top),$$(HANDOFF_SIGNOFF_$(1))/ebe_top,$$(HANDOFF_BUILD_$(1)_ebe_lane)/abstract,$$(HANDOFF_WORK)/$(1)/ebe_top)
+	$$(PYTHON) scripts/handoff.py --revision $(1) --level ebe_lane --build $$(HANDOFF_BUILD_$(1)_ebe_lane) \
+	  --signoff $$(HANDOFF_SIGNOFF_$(1))/ebe_lane --database $$(HANDOFF_DATABASE_$(1)_ebe_lane) \
+	  --constraints $$(HANDOFF_WORK)/$(1)/ebe_lane --out $$(HANDOFF)/$(1)/ebe_lane
+	$$(PYTHON) scripts/handoff.py --revision $(1) --level ebe_top --build $$(HANDOFF_BUILD_$(1)_ebe_top) \
+	  --signoff $$(HANDOFF_SIGNOFF_$(1))/ebe_top --database $$(HANDOFF_DATABASE_$(1)_ebe_top) \
+	  --constraints $$(HANDOFF_WORK)/$(1)/ebe_top --out $$(HANDOFF)/$(1)/ebe_top
+endef
+$(foreach revision,base changed,$(eval $(call handoff_revision,$(revision))))
+
+# Views of every revision, then every read-back, all of which must pass
+handoff-views: $(foreach revision,$(HANDOFF_REVISIONS),handoff-views-$(revision))
+	@failed=""; \
+	$(foreach revision,$(HANDOFF_REVISIONS),$(foreach level,ebe_lane ebe_top,\
+	  $(call run_handoff_readback,$(revision),$(level)) || failed="$$failed $(revision)/$(level)"; )) \
+	if [ -n "$$failed" ]; then echo "handoff: read-back failed for$$failed"; exit 1; fi; \
+	echo "handoff: every read-back passed ($(HANDOFF_REVISIONS))"
+
+# The read-back shown to fail on the faulty constraints and views of
+# tests/cases/handoff_sdc, with the base lane's hand-off
+.PHONY: handoff-faults
+handoff-faults:
+	scripts/handoff_readback_faults.sh $(HANDOFF)/base/ebe_lane $(HANDOFF_WORK)/faults
+
+# The lane's hand-off constraints from its own views, read back (make
+# lane-handoff-check, in CI). Without a sign-off run, the flow's parasitics
+# stand in at SS and at FF.
+HANDOFF_CHECK ?= $(BUILD)/handoff_check
+.PHONY: handoff-check
+handoff-check:
+	test "$(LEVEL)" = ebe_lane
+	rm -rf $(HANDOFF_CHECK) && mkdir -p $(HANDOFF_CHECK)/parasitics $(HANDOFF_CHECK)/views
+	for corner in SS FF; do \
+	  ln -s $(abspath $(BUILD)/final/$(LEVEL).spef) $(HANDOFF_CHECK)/parasitics/$$corner.spef; \
+	  ln -s $(abspath $(BUILD)/final/$(LEVEL).spef) $(HANDOFF_CHECK)/views/$(LEVEL)_$$corner.spef; \
 	done
-	$(PYTHON) scripts/handoff.py --revision changed --level ebe_lane --build $(ECO_LANE) \
-	  --signoff $(ECO_TREE)/build/signoff/ebe_lane --database $(ECO_RESULTS)/6_final.odb \
-	  --out $(HANDOFF)/changed/ebe_lane
-	$(PYTHON) scripts/handoff.py --revision changed --level ebe_top --build $(ECO_TOP) \
-	  --signoff $(ECO_TREE)/build/signoff/ebe_top --database build/ebe_top/orfs/results/asap7/ebe_top/base/6_final.odb \
-	  --out $(HANDOFF)/changed/ebe_top
+	ln -s $(abspath $(BUILD)/final/$(LEVEL).v) $(HANDOFF_CHECK)/views/$(LEVEL).v
+	$(call run_handoff_sdc,$(LEVEL),$(BUILD),$(HANDOFF_CHECK),,$(HANDOFF_CHECK)/sdc)
+	cp $(HANDOFF_CHECK)/sdc/$(LEVEL)_func.sdc $(HANDOFF_CHECK)/sdc/$(LEVEL)_shift.sdc $(HANDOFF_CHECK)/views/
+	$(PYTHON) scripts/handoff_readback.py --label flow --level $(LEVEL) --views $(HANDOFF_CHECK)/views \
+	  --libs-ss '$(call kit_libs,SS,LVT) $(SRAM_LIBS)' --libs-ff '$(call kit_libs,FF,LVT) $(SRAM_LIBS)' \
+	  --sta $(READBACK_STA) --jobs 4 --work $(HANDOFF_CHECK)/readback
 
 # Late change as an ECO on a copy of the routed lane (make lane-eco): the
 # patch at the nets, legalized with every base cell locked, routed

@@ -34,7 +34,7 @@ Every view is built by the Makefile from a checkout of the repository. ``make si
      - from the sign-off run's extraction. The ASAP7 kit has one set of extraction rules, so the three files carry the same wires.
    * - constraints
      - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
-     - the constraints that the level was closed to
+     - the constraints that the level was closed to, in plain SDC commands, with each port budget's reference pin (Lane port budgets, below)
    * - sign-off report
      - ``signoff_report.json``
      - the whole sign-off run that passed the level
@@ -123,7 +123,7 @@ The north row holds lanes 0 to ⌈L/2⌉-1 and the south row the rest, so each h
 Lane port budgets
 ~~~~~~~~~~~~~~~~~
 
-The lane was closed to these budgets at its pins, which the top's sign-off and flat timing then meet. Delays count from the mean ``clk`` arrival at the lane's registers, as the lane's Liberty views give it. A top that places the lane otherwise must meet them.
+The lane was closed to these budgets at its pins, which the top's sign-off and flat timing then meet. Delays count from the mean ``clk`` arrival at the lane's registers, written out as a reference pin in the hand-off constraints (below). A top that places the lane otherwise must meet them.
 
 .. list-table::
    :header-rows: 1
@@ -148,6 +148,36 @@ The lane was closed to these budgets at its pins, which the top's sign-off and f
      - scan shift
 
 Each input is taken as driven by ``BUFx4_ASAP7_75t_L`` and each output as loaded with 5 fF.
+
+The hand-off's ``ebe_lane_func.sdc`` and ``ebe_lane_shift.sdc`` hold only standard SDC commands, so you can read them in any timer. Each budget is given as ``-clock clk -reference_pin`` on the clock pin of one register, the one whose arrival lies nearest the registers' mean arrival at SS and at FF alike, and the files set ``clk`` as a propagated clock. In the base lane the mean arrival is 213.6 ps at SS and 128.3 ps at FF, and the reference register ``u_resort.u_ring.g_group[1].word_q[130]`` lies within 0.05 ps of it at both corners. These figures come from the routed base lane of release 1.0 (51c87b6, lane sources unchanged since) with its sign-off parasitics, and count the ``BUFx4_ASAP7_75t_L`` driver on ``clk``. The views' insertion files (``ebe_lane_ss_insertion.txt``, ``ebe_lane_ff_insertion.txt``) give 206.3 ps and 124.5 ps instead, because the views are written with no driver on the pin, as the top's own tree drives it.
+
+If you time the lane with ``-clock clk`` alone, the budgets count from the ``clk`` pin instead, one insertion delay before the registers. Every input then arrives that much earlier and every output is required that much earlier, so the inputs gain setup and lose hold, and the outputs the reverse. On the same layout in functional mode, the worst port paths move as follows (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Check
+     - With the reference pin
+     - With ``-clock clk`` alone
+   * - from the inputs
+     - setup at SS
+     - +10.2
+     - +242.0
+   * - from the inputs
+     - hold at FF
+     - +10.2
+     - -108.0 (``span_ready``)
+   * - to the outputs
+     - setup at SS
+     - +94.5
+     - -137.2 (``scan_out[3]``)
+   * - to the outputs
+     - hold at FF
+     - +34.5
+     - +152.8
+
+Keep the reference pin. If your timer has no use for it, add the mean arrival of the corner to each input delay and subtract it from each output delay.
 
 Sending records
 ---------------

@@ -31,8 +31,9 @@ function_checks() {
 function_checks &
 function_pid=$!
 
-# lane flow at full size through routing, its views, then the top on those views
+# lane flow at full size through routing, its views and their constraints, then the top on those views
 step lane_route make lane-final lane-views NUM_CORES=8
+step lane_handoff make lane-handoff-check
 step lane_early make lane-early
 step lane_eco make lane-eco
 step lane_scan make lane-scan-shift NUM_CORES=4
@@ -49,7 +50,7 @@ wait "$function_pid"
 passed=0
 failed=0
 echo
-for name in function_lane function_top eco_bench lane_route lane_early lane_eco lane_scan lane_equivalence reset_check top_place top_early top_route top_equivalence; do
+for name in function_lane function_top eco_bench lane_route lane_handoff lane_early lane_eco lane_scan lane_equivalence reset_check top_place top_early top_route top_equivalence; do
   status="build/ci/$name.status"
   if [ ! -f "$status" ]; then
     echo "FAIL $name: no verdict"

@@ -1,0 +1,170 @@
+# Hand-off constraints in plain SDC
+
+set design $::env(DESIGN)
+set mode $::env(MODE)
+set sdc $::env(SDC)
+set out $::env(OUT)
+set work $::env(WORK)
+set started [clock seconds]
+file mkdir $work
+puts "handoff_sdc: $design $mode from $sdc"
+
+proc say {text} {
+  puts "handoff_sdc: $text ([expr {[clock seconds] - $::started}] s)"
+  flush stdout
+}
+proc fail {message} {
+  puts "handoff_sdc: FAIL, $message"
+  exit 1
+}
+
+# Check the inputs
+foreach name {SDC NETLIST SPEF_SS SPEF_FF} {
+  if {![info exists ::env($name)] || ![file isfile $::env($name)]} {
+    fail "$name is missing: [expr {[info exists ::env($name)] ? $::env($name) : {not set}}]"
+  }
+}
+foreach lef $::env(LEFS) {
+  if {![file isfile $lef]} {
+    fail "LEF $lef is missing"
+  }
+}
+
+# Read the abstracts, so that the helper can tell the macros apart
+foreach lef $::env(LEFS) {
+  read_lef $lef
+}
+
+# Read both corners' libraries
+# The reference pin must hold at SS and at FF, so both corners are timed in
+# one session. The ICGs' clock arcs lose their when condition, as in the
+# sign-off and flat timing, or a gate whose SE is held at 1 would stop the
+# clock to its registers and leave them out of the mean.
+suppress_msg 1212 1140
+set gate_condition {when : "(ENA) + (!ENA * SE)";}
+define_corners ss ff
+foreach corner {ss ff} {
+  set libs $::env(LIBS_[string toupper $corner])
+  if {![llength $libs]} {
+    fail "no library is given for $corner"
+  }
+  foreach lib $libs {
+    if {![file isfile $lib]} {
+      fail "library $lib is missing"
+    }
+    set stream [open $lib]
+    if {[string match *.gz $lib]} {
+      zlib push gunzip $stream
+    }
+    set text [read $stream]
+    close $stream
+    if {[string first $gate_condition $text] >= 0} {
+      set lib [file join $work [file tail [regsub {\.gz$} $lib ""]]]
+      set stream [open $lib w]
+      puts -nonewline $stream [string map [list $gate_condition ""] $text]
+      close $stream
+    }
+    read_liberty -corner $corner $lib
+  }
+}
+unset text
+say "libraries read"
+
+# Read the netlist and each corner's parasitics
+read_verilog $::env(NETLIST)
+link_design $design
+read_spef -corner ss $::env(SPEF_SS)
+read_spef -corner ff $::env(SPEF_FF)
+say "netlist and parasitics read"
+
+# Read the project's constraints against the built tree
+set ::clock_tree_built 1
+read_sdc $sdc
+say "read $sdc"
+
+# Measure the reference of each clock at both corners
+set notes {}
+set figures [open [file join $work reference.tsv] w]
+puts $figures "clock\tpin\tcorner\tmean_ps\tpin_ps"
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  if {[get_property $clock is_virtual]} {
+    continue
+  }
+  set words [at_mean_arrival $name]
+  if {[llength $words] != 4 || [lindex $words 2] ne "-reference_pin"} {
+    fail "$name has no reference pin: the helper gave '$words'"
+  }
+  set pin [get_full_name [lindex $words 3]]
+  set line "$name budgets count from $pin, at"
+  foreach corner {ss ff} {
+    set mean [mean_clock_arrival $name $corner]
+    with_output_to_variable text [list report_arrival -scene $corner -digits 3 [get_pins $pin]]
+    if {![regexp "\\($name \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+      fail "no rising $name arrival at $pin at $corner"
+    }
+    set at [expr {($early + $late) / 2.0}]
+    puts $figures [format "%s\t%s\t%s\t%.2f\t%.2f" $name $pin [string toupper $corner] $mean $at]
+    append line [format " %s %.1f ps (mean %.1f)," [string toupper $corner] $at $mean]
+    say [format "%s at %s: registers' mean %.2f ps, %s %.2f ps" $name [string toupper $corner] $mean $pin $at]
+  }
+  lappend notes [string trimright $line ,]
+}
+close $figures
+if {![llength $notes]} {
+  fail "$sdc creates no clock"
+}
+
+# Write the constraints as the timer holds them
+set raw [file join $work ${design}_${mode}_raw.sdc]
+write_sdc -no_timestamp -digits 4 $raw
+set stream [open $raw]
+set lines [split [string trimright [read $stream] \n] \n]
+close $stream
+
+# Drop the writer's banner and repeated commands
+# Each SRAM library is read once for each corner, so its derates come twice.
+# A command may run over several lines, which end in a backslash.
+set body {}
+set seen {}
+set command {}
+foreach line [lrange $lines 3 end] {
+  lappend command $line
+  if {[string index $line end] eq "\\"} {
+    continue
+  }
+  if {![string match #* $line]} {
+    if {[dict exists $seen $command]} {
+      set command {}
+      continue
+    }
+    dict set seen $command 1
+  }
+  lappend body {*}$command
+  set command {}
+}
+if {[llength $command]} {
+  fail "the written constraints end inside a command"
+}
+
+# Refuse what an integrator could not read
+set text [join $body \n]
+foreach word {source /opt/signoff at_mean_arrival mean_clock_arrival clock_arrival} {
+  if {[string first $word $text] >= 0} {
+    fail "the written constraints still hold '$word'"
+  }
+}
+if {[string first -reference_pin $text] < 0} {
+  fail "the written constraints hold no -reference_pin"
+}
+
+# Write the hand-off file with its title and units
+set target [open $out w]
+puts $target "# $design, $mode mode: generated by scripts/handoff_sdc.tcl from [file tail $sdc]"
+foreach note $notes {
+  puts $target "# $note"
+}
+puts $target "set_units -time ps -capacitance fF"
+puts $target [join $body \n]
+close $target
+say "wrote $out, [llength $body] lines"

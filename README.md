@@ -52,7 +52,7 @@ You need the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, Y
 
 | Command | Result |
 |---|---|
-| `make ci` | The test command (about 30 minutes): benches and mutants of both levels, the changed revision's benches, the lane's flow through routing and views, the lane ECO on that layout, the lane's scan shift and equivalence, the reset check, the top's flow through routing and its equivalence, and early sign-off of both levels. It ends with a line `N passed, N failed`. |
+| `make ci` | The test command (about 30 minutes): benches and mutants of both levels, the changed revision's benches, the lane's flow through routing and views, the read-back of the lane's hand-off constraints, the lane ECO on that layout, the lane's scan shift and equivalence, the reset check, the top's flow through routing and its equivalence, and early sign-off of both levels. It ends with a line `N passed, N failed`. |
 | `make lane-place`, `lane-cts`, `lane-route`, `lane-final`, `lane-views` | The lane's flow, one stage at a time, each saved in build/ebe_lane |
 | `make top-place`, `top-cts`, `top-final`, `top-early-placed` | The top's flow on the lane's views |
 | `make reset-check`, `make lane-equivalence`, `make top-scan-shift` | The four-state reset check, the equivalence of a level's last netlist and its scan shift simulation |
@@ -64,7 +64,8 @@ You need the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, Y
 | `make lane-eco`, `lane-eco-views`, `top-eco-gds`, `top-eco-views`, `eco-tree` | The changed revision: the ECO on a copy of the routed lane, its views, the top streamed and timed on them, and the changed copy of the sources in build/eco_tree |
 | `make signoff` | Both revisions of both levels to GDS, every whole sign-off run and every script above; it fails if any step fails. `make base-signoff` and `make eco-signoff` run one revision each. |
 | `make release` | `make signoff` with the release bars on every sign-off run |
-| `make handoff` | The hand-off views of both revisions and levels in build/handoff, after `make signoff` (Integration notes) |
+| `make handoff` | The hand-off views of both revisions and levels in build/handoff, after `make signoff`, with the constraints in plain SDC, each read back as an integrator reads it (Integration notes) |
+| `make lane-handoff-check`, `make handoff-faults` | The lane's hand-off constraints written from its own views and read back as an integrator reads them, and the read-back on the faulty inputs of tests/cases/handoff_sdc, each of which must fail |
 
 Make `build/` a link to a folder outside the checkout if you want results to outlive it. A stage runs again only when the content of its inputs changes.
 
