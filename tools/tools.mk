@@ -145,6 +145,14 @@ define run_equivalence
 	$(EQUIV_EXE) $(LEVEL) --netlist $(1) --threads $(EQUIV_THREADS)
 endef
 
+# run_equal_thresholds: the ECO lane with its solder threshold tied to
+# MIN_SPACE against the base lane, then a copy with one gate swapped, whose
+# proof must fail
+define run_equal_thresholds
+	$(PYTHON) tools/eqcheck/equal_thresholds.py --threads $(EQUIV_THREADS)
+	$(PYTHON) tools/eqcheck/equal_thresholds.py --broken --threads $(EQUIV_THREADS)
+endef
+
 # Late change ECO on a copy of the routed lane
 # run_eco_base: folder holding the copy of 6_final.odb
 define run_eco_base
