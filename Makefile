@@ -128,6 +128,15 @@ eco-signoff:
 cycle-check-demo:
 	scripts/cycle_check_demo.sh
 
+# Formal checks of the lane's surviving mutants
+.PHONY: formal eco-equal-thresholds
+formal:
+	verify/formal/run.sh
+
+# The ECO lane, its solder threshold tied to MIN_SPACE, against the base lane
+eco-equal-thresholds:
+	$(call run_equal_thresholds)
+
 # Four-state simulation of the reset at both levels
 reset-check:
 	$(call run_reset_check,ebe_lane ebe_top)

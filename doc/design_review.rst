@@ -116,7 +116,7 @@ Each row names the bench run or layout run that covers it. A bench run named ``+
 Mutants
 -------
 
-The lane's mutant check draws its mutants from the RTL. In the last run before the lane bench had its cycle compare, two of them survived and three were judged equivalent. Each has a test or an argument from the design below. A test was checked by running the lane bench on a copy of the RTL with that one change made by hand.
+The lane's mutant check draws its mutants from the RTL. In the last run before the lane bench had its cycle compare, two of them survived and three were judged equivalent. Each has a test or an argument from the design below. A test was checked by running the lane bench on a copy of the RTL with that one change made by hand. The changed revision's draw gives the re-sort's mutant 110 the number 109 and adds a mutant 110 of its own, in the last row. Both survivors of the control draw were also checked with SymbiYosys on their units (run record ``lane_mutants``, Formal checks).
 
 .. list-table::
    :header-rows: 1
@@ -132,8 +132,8 @@ The lane's mutant check draws its mutants from the RTL. In the last run before t
      - The change costs a cycle and no value, so only the cycle compare can see it, and only if the merger stalls while the output register is empty and a word arrives behind it. Phase 5 of ``+test=backpressure`` stalls the head just as a line's third span leaves at its marker, with a long line behind it. The bench stops at ``ERROR cycle 20418: cycle mismatch: span_valid is 0, the model expects 1``. The same run with the compare off passes.
    * - 110
      - ``resort.sv``: ``repeat_room`` stuck at 1, so the repeat reader ignores the three-pair limit of its buffer
-     - survives
-     - The change acts only in a read slot in which three repeat pairs are read and not yet taken. The reader issues at most one pair every two cycles and the collector takes a pair in every cycle, so that count reaches three only if the collector refuses pairs in two cycles in a row during a repeat pass. During a repeat pass the collector holds an even count, so it refuses only with 8 crossings held and no launch. A launch there cannot wait for a block of the same pass launched in the cycle before, so it waits only for a group credit or a trailer, both freed by the ring's writer at a crossing a cycle, the rate at which the reader brings crossings. No run, and none of 24 more cases with up to 20 repeat passes on the cycle model, reached that state. This is an argument and not a proof, so the mutant stays a survivor.
+     - survives, reachable
+     - The change acts in a read slot in which three repeat pairs are read and not yet taken and nothing else holds the reader back. A bounded search on the re-sort under its port protocol reached that state at step 46, and the recorded inputs reach it on the whole re-sort. A line of 21 crossings fails its check, and two lines of one crossing and an empty line follow it. The repeat pass starts while the collector still holds the second short line's trailer and the empty line's end, both waiting for a group credit, so it takes no pair while the reader issues three. On that case the mutant loses a pair, and its ``in_ready`` differs from cycle 70 on. The earlier argument missed a pass that starts behind short lines. A lane case that brings these lines to the re-sort would catch the mutant, and it has not been written yet. The changed revision numbers this mutant 109.
    * - 9
      - ``line_table.sv``: ``repeat_slot`` is not reset
      - equivalent
@@ -146,6 +146,10 @@ The lane's mutant check draws its mutants from the RTL. In the last run before t
      - ``edge_stepper.sv``: ``current_write_bank`` resets to 1, not 0
      - equivalent
      - ``current_write_bank`` is loaded at every line start, from the bank that the last line wrote, so the reset value lives only until the first line starts. Until then it reaches ``s1_write_bank``, ``s2_write_bank`` and ``w_write_bank``, which are used only in the bank enables and addresses behind ``write_next`` and ``bank_done``. Both are 0 until a line has issued, because ``write_next`` needs a stepped edge or a marker and ``bank_done`` a marker that has passed the write stage. The first line's start word carries the reset value along, but a start word writes nothing. The first edge after it carries the value loaded at the start. No SRAM access and no output can therefore see the reset value.
+   * - 110 (changed revision)
+     - ``block_merge.sv``: ``compare_valid`` is set during reset
+     - equivalent
+     - In the first cycle after reset the mutant's ``merge_valid`` rises once with ``merge_end``, ``merge_first`` and ``merge_count`` at 0. No group is handed to the ring, the order check is not touched, and ``merged`` loads zeros over zeros. SymbiYosys proved every output of the block merge equal to the mutant's in every cycle after a reset, with every input free (run record ``lane_mutants``).
 
 Late change
 -----------
@@ -230,7 +234,7 @@ The Specification's Late change section and the ECO plan (eco/plan.rst) were giv
      - A proof against the changed RTL alone shares any fault of the patch.
      - moderate
      - Also prove the ECO netlist with ``MIN_SPACE_SOLDER`` tied to ``MIN_SPACE`` equal to the base netlist.
-     - eco/equal_thresholds.sh proves the changed merger equal to the base merger with equal thresholds, by induction. The ECO netlist's proof against the base netlist: not run yet.
+     - eco/equal_thresholds.sh proves the changed merger equal to the base merger with equal thresholds, by induction. The equivalence checker proves the ECO's routed netlist equal to the base routed netlist from reset (``tools/eqcheck/equal_thresholds.py``, EQUIVALENT in 293 s on two threads). In a copy of the ECO netlist the ten ``MIN_SPACE_SOLDER`` flops load ``MIN_SPACE``'s data, so ``SOLDER_LIMIT`` follows ``SPACE_LIMIT``. Reads of 0x103 are turned into reads of the unused word 0x1ff in both designs, because the base reads 0 there. A copy with one gate of the second compare swapped fails, with ``span_data`` differing in frame 126 of the checker's trace.
    * - L15
      - The test list has no mid-traffic reset, no write in flight, no decode isolation and no limit near the top of the 19-bit range.
      - moderate

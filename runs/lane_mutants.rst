@@ -14,7 +14,7 @@ Mutant 21 acts when the merger stalls while the re-sort's output register is emp
 
 The same copy passes the same run with the cycle compare switched off, so the kill is the cycle check's.
 
-Mutant 110 acts only in a read slot in which three repeat pairs are read and not yet taken. No run reached that state, and 24 more cases on the cycle model, with up to 20 repeat passes, 9 to 256 crossings a line and three ``span_ready`` patterns, reached it in no cycle either. The argument why no input reaches it stands in the Design review page (Mutants), with those for mutants 9, 13 and 98. It is an argument and not a proof, so the mutant still survives.
+Mutant 110 acts only in a read slot in which three repeat pairs are read and not yet taken. No run reached that state, and 24 more cases on the cycle model, with up to 20 repeat passes, 9 to 256 crossings a line and three ``span_ready`` patterns, reached it in no cycle either. The argument that no input reaches it was wrong, because a bounded search later reached the state (Formal checks, below).
 
 Run
 ---
@@ -45,7 +45,69 @@ Run
 
 The check takes less than half its former time because a run on a mutant now ends at its first cycle mismatch. Of the 49 mutants caught, 34 are caught first by ``+test=short``.
 
+Formal checks
+-------------
+
+The survivors of the control draw in both revisions were checked with SymbiYosys on their own units. Each check resets the unit in the first cycle and leaves every later input free except for the unit's port protocol. The clock gates are read as load enables, which is how the gate's latch behaves with its test enable low, and the conversion stops if a test enable is not tied low. You run every check with ``verify/formal/run.sh``, which prints each verdict and exits with 1 unless each check gives the verdict listed in the script.
+
+Mutant 110 of the base revision is mutant 109 of the changed revision, because the late change leaves the re-sort as it was. The state in which it acts can be reached. The re-sort's harness gives its inputs the protocol of the skid side. A line is a start word with a count of at most 256, exactly that many crossings and a marker, each in the bias unit's format, and a word that waits for ``in_ready`` stays as it is. The reset and ``out_ready`` are free. The assertion is that no read slot finds the repeat reader busy, past its first cycle, clear of the ring's pending writes and held back by its limit of three pairs. A bounded search with the SRAMs' read data free broke it at step 46. The recorded inputs then broke it again on the whole re-sort with the bench's SRAM model and no input left free.
+
+In that case a line of 21 crossings fails its order check, and two lines of one crossing and an empty line follow it. The re-sort has sent nothing to the merger yet, because its first line is the failed one, so ``out_ready`` plays no part. The repeat pass starts in cycle 38, when the collector still holds the trailer of the second one-crossing line and the end of the empty line. Both wait for a group credit, and the three credits are held by the failed line's last two groups and the first short line's trailer until the ring's writer has written them. The repeat reader issues in cycles 39, 41 and 43, the collector takes nothing, and in the read slot of cycle 45 only the limit keeps the reader back. The review's argument took a refusal by the collector to mean 8 crossings held in the middle of a pass, and it missed a pass that starts behind the ends and trailers of short lines.
+
+The mutant changes the re-sort's output on the same case. It issues in cycles 45 and 47 as well, the count of stored pairs wraps from 3 to 0 in cycle 49 and a pair is lost. The unchanged re-sort ends the repeat pass and raises ``in_ready`` in cycle 70, and the mutant does not. A lane case that brings these four lines to the re-sort with this timing would therefore catch the mutant. That case has not been written yet, so the mutant still survives the sign-off command's check.
+
+Mutant 110 of the changed revision sets the block merge's ``compare_valid`` during reset. Its check puts the block merge and a copy with that change on the same free inputs and asserts that every output is equal in every cycle after the first reset. The property was proved, so the mutant is equivalent, as the argument in the record of the late change's tests said. A cover shows the mutant's extra ``merge_valid`` one cycle after the reset. The same check fails at step 3 when the copy also resets ``compare_count`` to 1, because the extra valid then hands a group of one crossing to the ring.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 30 24 8 14
+
+   * - Mutant
+     - Revision
+     - Checked
+     - How
+     - Time
+     - Verdict
+   * - 110 (base), 109 (changed)
+     - both
+     - Read slot in which only the limit holds the repeat reader back
+     - Bounded search (ABC ``bmc3``) on the re-sort, SRAM read data free
+     - 140 s
+     - reached at step 46
+   * - 110 (base), 109 (changed)
+     - both
+     - The same state, recorded case
+     - ``smtbmc`` on the whole re-sort with the bench's SRAM model, every input held
+     - 7 s
+     - reached at step 46
+   * - 110 (base), 109 (changed)
+     - both
+     - Outputs of the mutant against the re-sort's, recorded case
+     - ``smtbmc``, both designs on the same inputs
+     - 34 s
+     - ``in_ready`` differs in cycle 70
+   * - 110 (changed)
+     - changed
+     - Every output of the block merge equal to the mutant's after the first reset
+     - ABC ``pdr`` (unbounded), free inputs
+     - 75 s
+     - proved
+   * - 110 (changed)
+     - changed
+     - The mutant's extra ``merge_valid`` occurs
+     - cover, ``smtbmc``
+     - 1 s
+     - reached at step 3
+   * - check of the check
+     - changed
+     - The same equality against a copy that also resets ``compare_count`` to 1
+     - ABC ``pdr``
+     - 5 s
+     - fails at step 3
+
+The times are those of one ``verify/formal/run.sh`` run, one check at a time on one thread, 4 minutes 22 seconds in all.
+
 What went unchecked
 -------------------
 
-Mutant 110 survives. A proof that no input reaches it would need a bounded model check of the re-sort with free data, which was not run. Only mutants 21 and 110 were also run by hand on copies of the RTL. The other verdicts are the sign-off command's.
+Mutant 110 of the base revision and 109 of the changed one survive. The lane case that would catch them has not been written, and the sign-off command's mutant check was not run again. The re-sort's checks are bounded runs that reach a state, so no unbounded proof was needed or made for them. The block merge's proof holds for the unit, whose outputs are the only path from the mutant to the lane's ports. Only mutants 21 and 110 were also run by hand on copies of the RTL. The other verdicts are the sign-off command's.

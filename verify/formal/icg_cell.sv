@@ -1,0 +1,9 @@
+// Clock gate cell, as a box
+(* blackbox *)
+module ICGx1_ASAP7_75t_L (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+endmodule

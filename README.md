@@ -59,6 +59,7 @@ You need the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, Y
 | `signoff run signoff/ebe_lane.toml` | A whole sign-off run of a level (run the lane first) |
 | `make ir-split`, `make flat-timing` | The IR split and flat timing, on both levels' last whole sign-off runs |
 | `make ir-pieces SUPPLY_PIECES=32` | The top's drop alone with the lane's supply straps cut into 32 pieces |
+| `make formal`, `make eco-equal-thresholds` | The formal checks of the lane's surviving mutants, and the proof of the ECO lane with its solder threshold tied to `MIN_SPACE` against the base lane |
 | `make cycle-check-demo` | The lane bench on an RTL copy with one more pipeline stage, which must fail at a cycle mismatch |
 | `make lane-macro-picture` | The routed lane's picture with its SRAMs outlined |
 | `make lane-eco`, `lane-eco-views`, `top-eco-gds`, `top-eco-views`, `eco-tree` | The changed revision: the ECO on a copy of the routed lane, its views, the top streamed and timed on them, and the changed copy of the sources in build/eco_tree |
