@@ -68,9 +68,9 @@ export PLACE_DENSITY = 0.60
 # The bands hold the cell density to 25% within 0.6 um of each M5 strap
 # pair, and the regions are sized at 80% of what the density allows. With
 # 90% and no bands, M4 overflowed beside the straps (runs: top_overflow).
-export SPINE_STRAP_DENSITY = 25
-export SPINE_STRAP_REACH = 0.6
-export SPINE_REGION_FILL = 0.8
+export SPINE_STRAP_DENSITY ?= 25
+export SPINE_STRAP_REACH ?= 0.6
+export SPINE_REGION_FILL ?= 0.8
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/regions.tcl

@@ -20,3 +20,11 @@ export HOLD_SLACK_MARGIN = 10
 # The lane's registers' insertion behind its clk pin, at each corner
 export TOP_LANE_SLOW_INSERTION = $(LANE_ABSTRACT)/ebe_lane_ss_insertion.txt
 export TOP_LANE_FAST_INSERTION = $(LANE_ABSTRACT)/ebe_lane_ff_insertion.txt
+
+# Drift of each column against its lanes from the placement estimate to the
+# routed layout, at SS and FF in ps (cts_repair.tcl)
+# Routing moved the columns 7 to 10 ps at SS and 3 to 4 ps at FF. FF takes
+# 6, because the closing step adds a buffer only where both corners are
+# over 5 ps early, and with 4 a column 7 ps early at SS got none.
+export TOP_COLUMN_DRIFT_SLOW ?= 8
+export TOP_COLUMN_DRIFT_FAST ?= 6

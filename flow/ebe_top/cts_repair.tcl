@@ -200,10 +200,15 @@ proc gated_gap {column} {
 }
 
 # Gap at both corners from a column's registers to its lanes' registers (ps)
+# The gap counts the drift that routing adds. In flat timing of the routed
+# top, every column's registers clocked 7 to 10 ps earlier at SS, and 3 to
+# 4 ps earlier at FF, against their lanes than the placement estimate here
+# gave, so each column is built that much late.
+set ::column_drift [dict create slow $::env(TOP_COLUMN_DRIFT_SLOW) fast $::env(TOP_COLUMN_DRIFT_FAST)]
 proc lane_gap {column} {
   lmap corner {slow fast} {
     expr {[lane_pin_arrival $column $corner] + [dict get $::lane_insertion $corner]
-          - [sample_mean [lindex $::all $column] $corner]}
+          - [sample_mean [lindex $::all $column] $corner] + [dict get $::column_drift $corner]}
   }
 }
 
@@ -241,7 +246,7 @@ for {set column 0} {$column < $columns} {incr column} {
     incr count
     set gaps [lmap gap $gaps { expr {-$gap} }]
   }
-  utl::info FLW 7145 [format "Column %d: %d delay buffers, registers %.1f ps (slow) and %.1f ps (fast) before the lanes' registers." \
+  utl::info FLW 7145 [format "Column %d: %d delay buffers, registers %.1f ps (slow) and %.1f ps (fast) before the lanes' registers and the drift." \
     $column $count {*}$gaps]
 }
 set_dont_touch [get_cells {clk_column_driver_* clk_flops_driver_* clk_*_delay_*}]
