@@ -132,8 +132,8 @@ The lane's mutant check draws its mutants from the RTL. In the last run before t
      - The change costs a cycle and no value, so only the cycle compare can see it, and only if the merger stalls while the output register is empty and a word arrives behind it. Phase 5 of ``+test=backpressure`` stalls the head just as a line's third span leaves at its marker, with a long line behind it. The bench stops at ``ERROR cycle 20418: cycle mismatch: span_valid is 0, the model expects 1``. The same run with the compare off passes.
    * - 110
      - ``resort.sv``: ``repeat_room`` stuck at 1, so the repeat reader ignores the three-pair limit of its buffer
-     - survives, reachable
-     - The change acts in a read slot in which three repeat pairs are read and not yet taken and nothing else holds the reader back. A bounded search on the re-sort under its port protocol reached that state at step 46, and the recorded inputs reach it on the whole re-sort. A line of 21 crossings fails its check, and two lines of one crossing and an empty line follow it. The repeat pass starts while the collector still holds the second short line's trailer and the empty line's end, both waiting for a group credit, so it takes no pair while the reader issues three. On that case the mutant loses a pair, and its ``in_ready`` differs from cycle 70 on. The earlier argument missed a pass that starts behind short lines. A lane case that brings these lines to the re-sort would catch the mutant, and it has not been written yet. The changed revision numbers this mutant 109.
+     - killed
+     - The change acts in a read slot in which three repeat pairs are read and not yet taken and nothing else holds the reader back. A bounded search on the re-sort under its port protocol reached that state at step 46, and the recorded inputs reach it on the whole re-sort. A line of 21 crossings fails its check, and two lines of one crossing and an empty line follow it. The repeat pass starts while the collector still holds the second short line's trailer and the empty line's end, both waiting for a group credit, so it takes no pair while the reader issues three. On that case the mutant loses a pair, and its ``in_ready`` differs from cycle 70 on. The earlier argument missed a pass that starts behind short lines. Sent from the lane's ports, a failed line of 21 crossings does not reach the state on the cycle model, because the stepper spaces the short lines. A failed line of 25 crossings needs a fourth group, so its trailer waits for a group credit while the short lines catch up. Phase 3 of ``+test=short`` sends failed lines of 25 and 41 crossings, each followed by the same three lines. On a copy of the RTL with the change, the run stops at ``ERROR cycle 1346: cycle mismatch: span_valid is 1, the model expects 0`` in Verilator and in the team's simulator, and the sign-off command's mutant check catches mutant 110 with that run (run record ``lane_mutants``, Lane case). The changed revision numbers this mutant 109, and its copy of the run stops at the same cycle.
    * - 9
      - ``line_table.sv``: ``repeat_slot`` is not reset
      - equivalent

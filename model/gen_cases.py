@@ -964,6 +964,36 @@ def short_setup(case, lane=0):
     case.records(uniform_tiles(lane, 1, 2, 3))
 
 
+def repeat_behind_short(lane, first_line, count):
+    """A line of count crossings that needs a second pass, then two lines of one crossing and an empty line.
+
+    The short lines' trailers and the empty line's end wait for group credits while the repeat pass starts, so
+    the repeat reader fills its buffer of three pairs before the collector takes one. On the cycle model that
+    happens with count 1 or 2 above a multiple of 8, from 25 up.
+    """
+    mover = pixels(2000)
+
+    # Bank 0's bias of 48 moves the 17th edge back past the 14 unbiased edges before it, and a pass moves a
+    # crossing back by 8 places at most, so the line fails its first check
+    shapes = [Shape(pixels(100), pixels(110), first_line, 1, 0, 0, 0, 0)]
+    shapes += [Shape(mover - 4 * (14 - 2 * number), mover - 4 * (13 - 2 * number), first_line, 1, 0, 0, 0, 0)
+               for number in range(7)]
+    shapes.append(Shape(mover, mover + pixels(30), first_line, 1, 0, 0, 127, 0))
+
+    # Unbiased filler up to count
+    filler = count - 2 * len(shapes)
+    shapes += [Shape(pixels(3000 + 40 * number), pixels(3010 + 40 * number), first_line, 1, 0, 0, 0, 0)
+               for number in range(filler // 2)]
+    records = line_edges(lane, shapes)
+    if filler % 2:
+        records.append(edge(lane, pixels(9000), 0, first_line, factor=0))
+
+    return [records + [line_end_record(lane, 0, first_line)],
+            [edge(lane, pixels(500), 0, first_line + 1), line_end_record(lane, 0, first_line + 1)],
+            [edge(lane, pixels(700), 1, first_line + 2), line_end_record(lane, 0, first_line + 2)],
+            [line_end_record(lane, 0, first_line + 3)]]
+
+
 def lane_short(rng):
     case = LaneCase("short", CHECK_CYCLES)
     case.note(1)
@@ -974,6 +1004,17 @@ def lane_short(rng):
         if rng.random() < 0.3:
             case.idle(rng.randint(1, 40))
     case.wait_lines()
+
+    # A repeat pass that starts behind short lines
+    case.note(3)
+    for number, count in enumerate((25, 41)):
+        content = repeat_behind_short(0, 200 + 4 * number, count)
+        for records in content:
+            case.records(records)
+        result = case.model.lines_out[-len(content)]
+        if result.count != count or result.passes != 2:
+            raise ModelError("line %d: %d crossings in %d passes" % (result.line, result.count, result.passes))
+        case.wait_lines()
     read_status(case)
     return case
 
