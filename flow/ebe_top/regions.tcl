@@ -323,6 +323,23 @@ for {set column 0} {$column < $columns} {incr column} {
   if {$end > [$core xMax]} {
     utl::error FLW 7113 "Column $column needs the spine beyond the core's east edge."
   }
+
+  # Keep the region across from its lanes
+  # The lane FIFOs must sit across from their lanes, so a column that would
+  # grow past its lanes' east edge is packed tighter instead, up to the fill
+  # that the regions had before the strap bands.
+  set lane_east [$core xMax]
+  foreach entry $lanes {
+    if {[lindex $entry 0] % $columns == $column} {
+      set lane_east [expr {min($lane_east, [[[lindex $entry 1] getBBox] xMax])}]
+    }
+  }
+  if {$end > $lane_east} {
+    set end $lane_east
+    if {$end - $start < [width_for [dict get $area $column] [expr {0.9 * $::env(PLACE_DENSITY)}] $spine_height]} {
+      utl::error FLW 7117 "Column $column does not fit in the spine across from its lanes."
+    }
+  }
   lappend boxes [list $start $end]
   set previous_end $end
 }
