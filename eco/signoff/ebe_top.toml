@@ -77,6 +77,15 @@ to = ["u_core_reset.u_sync.meta"]
 modes = ["func"]
 reason = "rst_n is asynchronous and reaches only the core reset synchronizer"
 
+# In the shift mode scan_en is live, so a capture cycle takes rst_n into the
+# same synchronizer.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.u_sync.meta"]
+modes = ["shift"]
+reason = "rst_n is asynchronous and reaches only the core reset synchronizer; with scan_en low in a capture cycle of the shift mode it is taken as in the functional mode"
+
 # Single-bit levels between clk and hclk
 [[crossing]]
 scheme = "synchroniser"
