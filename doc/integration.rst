@@ -265,13 +265,12 @@ Known limits
 ------------
 
 * The SRAMs are the kit's fakeram views. Their timing is typical only and carries a 10% derate, so every figure that rests on them is an estimate: the slack of every path into or out of an SRAM, the SRAMs' share of the power (4 mW for each 256x64 and 2.5 mW for each 256x32), and the drop figures, which rest on that power. They are empty cells in the GDS. A product needs real memories in their place and its timing checked again.
-* The block is constrained in two modes, ``func`` and ``shift``, with ``scan_en`` held constant in each. Scan capture and the change of ``scan_en`` between shift and capture are not timed.
+* The block is constrained in two modes. The ``func`` mode holds ``scan_en`` at 0. The ``shift`` mode gives ``scan_en`` the mode's port budget with both values live, so that shift, the capture cycle at the shift clock and the enable's own paths to every scan flop, clock gate and lane are timed (``scan_enable``). A capture at the functional clock (at-speed test) is not timed.
 * A head that holds ``span_ready`` low long enough fills its lane's FIFO, and the shared stream then stops for every head until it resumes.
 * Edges beyond the line and bin limits are dropped and counted, not recovered.
 * Only static drop is analysed. Dynamic drop and current density are not.
-* The ``span_ready`` inputs enable about 100 span registers behind each lane pin, so their window is the narrowest of the block's ports. The block meets their budget with at least +11.8 ps of setup and +10.9 ps of hold to spare in its own sign-off, and +10.5 ps and +17.3 ps read flat with the lanes (``release_1_0``).
-* Global routing of the top leaves 1 to 2 tracks of overflow on a few M4 edges in the spine. Detailed routing has no violation, and the sign-off runs pass, but the overflow is not removed (``top_overflow``).
+* The ``span_ready`` inputs enable about 100 span registers behind each lane pin, so their window is the narrowest of the block's ports. On the layout of release 1.0 the block met their budget with at least +11.8 ps of setup and +10.9 ps of hold to spare in its own sign-off, and +10.5 ps and +17.3 ps read flat with the lanes (``release_1_0``). On the present layout flat timing reads +22.2 ps of setup at those pins (``release_1_1``).
 * In the changed revision the span merger's loop keeps +7.5 ps of setup at SS (+78.9 ps in the base revision), so the changed lane has no room left for a further change in that loop.
 * ``LANES`` is fixed by synthesis. A different count needs a new top.
 * In the changed revision, software that writes only ``MIN_SPACE`` gets a different result for the solder-mask class than the base revision gives. Write ``MIN_SPACE_SOLDER`` to the same value to keep the base behaviour.
-* Each revision's sign-off at each level is recorded in runs/ (``release_1_0``).
+* Each revision's sign-off at each level is recorded in runs/ (``release_1_0``, and ``release_1_1`` for the base revision on the present layout).

@@ -497,3 +497,57 @@ overflow of a few trial global routes of the placed top.
      - 1 to 2 tracks (base layout)
      - 0
      - 45,569 cells, die 144,768 um2, drop 1.07% VSS
+   * - ``top_overflow``, strap bands at 25% and regions at 80% (scratch builds of 30% and 40% bands, 0.6 and 1.2 um reach, 80% and 90% regions beside it)
+     - top
+     - routed, routed check pass
+     - +16.7
+     - 0
+     - +7.2 at FF
+     - 0
+     - 0
+     - flat timing failed the column balance (column 3 -16.0 ps at SS)
+   * - ``top_overflow``, the tree step aims each column 8 ps (SS) and 6 ps (FF) late
+     - top
+     - routed, routed check pass, flat timing pass
+     - +12.9
+     - 0
+     - +7.1 at FF
+     - 0 (2 tracks with a 4 ps aim at FF)
+     - 0
+     - columns -3.1 to +5.1 ps at SS
+   * - ``scan_enable``, ``scan_en`` live in the shift mode of both levels
+     - lane, top
+     - routed, sign-off slack, sdc, constrained and exceptions pass
+     - shift +6539.8 (lane), +403.9 (top)
+     - 0
+     - ``scan_en`` +21.2 (lane), +33.0 (top) at FF
+     -
+     -
+     - no repair needed
+   * - ``top_overflow``, each column's region ends at its lanes' east edge
+     - top
+     - routed, floorplan and routed checks pass
+     - +19.8
+     - 0
+     - +7.5 at FF
+     - 0
+     - 0
+     - column 0 at 43% fill
+   * - ``release_1_1``, base revision, whole sign-off run with the release bars
+     - lane
+     - routed, sign-off PASS (29 checks)
+     - +10.1
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 33,725 cells, die 14,361 um2, drop 0.19%
+   * - ``release_1_1``, base revision, whole sign-off run with the release bars
+     - top
+     - routed, sign-off FAIL (29 of 30 checks; crossings, fixed after)
+     - +19.8
+     - 0
+     - +7.5 at FF
+     - 0
+     - 0
+     - 47,001 cells, die 144,768 um2, drop 0.96%

@@ -119,7 +119,7 @@ The incremental routes after ``repair_design`` and the hold repair add no overfl
      - 2 tracks
      - 0
 
-The wider regions moved the columns' registers further from their taps, and flat timing then found column 3's registers 16.0 ps ahead of its lanes' at SS, against a limit of 10 ps (the other columns -8.4 to -1.5 ps). Every column had come out 7 to 10 ps earlier at SS, and 3 to 4 ps earlier at FF, than the clock tree step's placement estimate, in this layout and in release 1.0's. The tree step now aims each column that much late (flow/ebe_top/cts.mk, 8 ps at SS and 6 ps at FF, the FF figure raised by 2 ps so that the step, which adds a buffer only where both corners are over 5 ps early, is not held back at FF). The first build with that aim overflowed again by 2 tracks, at (382.5, 111.7) beside column 2's clock gates, with the fast aim at 4 ps. With 6 ps the route was clean again. The final layout gives:
+The wider regions moved the columns' registers further from their taps, and flat timing then found column 3's registers 16.0 ps ahead of its lanes' at SS, against a limit of 10 ps (the other columns -8.4 to -1.5 ps). Every column had come out 7 to 10 ps earlier at SS, and 3 to 4 ps earlier at FF, than the clock tree step's placement estimate, in this layout and in release 1.0's. The tree step now aims each column that much late (flow/ebe_top/cts.mk, 8 ps at SS and 6 ps at FF, the FF figure raised by 2 ps so that the step, which adds a buffer only where both corners are over 5 ps early, is not held back at FF). The first build with that aim overflowed again by 2 tracks, at (382.5, 111.7) beside column 2's clock gates, with the fast aim at 4 ps. With 6 ps the route was clean again. A clean CI run then failed the top's floorplan check, because column 0's region, at 80% fill, reached 7 um past lane 0's east edge, and 120 of lane 0's 1,105 FIFO cells stood there. Each column's region now ends at its lanes' east edge, and column 0 is packed to 43% rather than 40% (an error stops the flow if a column would need more than the regions' earlier fill). The final layout gives:
 
 .. list-table::
    :header-rows: 1
@@ -129,24 +129,17 @@ The wider regions moved the columns' registers further from their taps, and flat
      - Bands, regions and tree aim
    * - global-route overflow
      - 2 tracks
-     - 0 (1,593 first-route overflows)
+     - 0 (2,085 first-route overflows)
    * - func setup at SS (routed timing)
      - +11.8 ps
-     - +12.9 ps
+     - +19.8 ps
    * - func hold at FF
      - +6.9 ps
-     - +7.1 ps
-   * - flat timing, setup at SS and hold at FF
-     - +9.6 ps, +6.9 ps
-     - +15.5 ps, +7.1 ps
-   * - columns against their lanes, SS
-     - -5.9 to -4.4 ps
-     - -3.1 to +5.1 ps
-   * - columns against their lanes, FF
-     - -4.8 to -2.9 ps
-     - -3.3 to +3.3 ps
+     - +7.5 ps
    * - hold buffers added at global route
      - 4,979
-     - 6,102
+     - 5,440
+
+Flat timing and the columns' balance on this layout are in the 1.1 release record. On the layout before the column cap, flat timing read +15.5 ps of setup at SS and +7.1 ps of hold at FF, with the columns -3.1 to +5.1 ps from their lanes at SS and -3.3 to +3.3 ps at FF.
 
 The row ``ebe_top_overflow`` has left signoff/pending. The same layout serves the changed revision, whose top differs only in the lane's GDS and views. The whole sign-off of both revisions on this layout is in the 1.1 release record.

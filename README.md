@@ -6,43 +6,51 @@ Fellah-EBE is the edge bias engine of a laser direct imager's data path. It take
 
 The routed lane, 168.3 um wide: the seven SRAMs (outlined in red) along the north edge in pipeline order, the span pins at the north-east corner, the spine-side pins on the south edge.
 
-## Release 1.0
+## Release status
 
-Release 1.0 is declared at the commit that adds this text, which follows the release run's commit 02ae371 and the mending commits up to cb79c37. What is signed off:
+Release 1.0 (51c87b6, record `release_1_0`) is the last declared release. The commits since then prepare release 1.1 (below). Its first release run, from a clean clone of 3134b47 (record `release_1_1`), passed every sign-off check and project script of the base revision but one: the top's `crossings` check failed on the core reset's crossing in the shift mode, which the live scan enable opens. The entry is now listed for that mode (e577c13), and the check passes on the same layout, but no release run from a new clone has passed since, so 1.1 is not declared. Figures in the table name their run. To rebuild release 1.0, check out 51c87b6 and run `make release`, then `make handoff`.
 
-- The base revision, both levels: SIGNOFF PASS with the release bars, the outline goals included, in a release run from a clean clone of 02ae371 (`make release`, record `release_1_0`), and every project script passed in the same run: the drop split, flat timing, scan shift of every chain, both equivalence proofs and the four-state reset check.
-- The changed revision (Specification, Late change), both levels: SIGNOFF PASS with the release bars, in the same clone pulled to cb79c37 (`make eco-signoff SIGNOFF_FLAGS=--release`), after the first release run had found a naming fault of the ECO, three faults of the changed revision's configuration and a proof that the equivalence script could not settle, and they were mended. Every project script passed on it, the equivalence of the ECO's routed lane to the changed RTL included, and `make handoff` wrote both revisions at both levels.
+### Changes since release 1.0
 
-The base revision's RTL has been frozen since commit 8071c66, and the changed revision's RTL is the patch in eco/. The table gives the release run's figures.
+| Change | Reason | Record |
+|---|---|---|
+| The hand-off carries each level's constraints in plain SDC, with each port budget's reference register written out, and `make handoff` reads every delivered SDC back in a plain timer session; CI reads back the lane's | The delivered constraints sourced the sign-off command's own SDC helper, so no integrator could read them | Integration notes, Lane port budgets |
+| The top's global placement keeps the cell density at 25% within 0.6 um of each M5 strap pair in the spine, and sizes the spine's regions at 80% of what they allow, each ending at its lanes' east edge | Global routing overflowed by 1 to 2 tracks in gcells whose M3 and M4 tracks the straps' via stacks take | `top_overflow` |
+| The top's tree step aims each column's registers 8 ps (SS) and 6 ps (FF) after its lanes' | Routing moves every column 7 to 10 ps earlier at SS than the tree step's estimate, and with the wider regions flat timing found column 3 16.0 ps early | `top_overflow` |
+| The shift mode of both levels times `scan_en` under the mode's port budget with both values live, and the lane's views carry its checks | The scan enable's paths and the capture cycle at the shift clock were not timed | `scan_enable` |
+| The lane bench's `short` run has a third phase that reaches the re-sort's three-pair repeat limit, formal checks settle the control draw's survivors, and the ECO lane with its solder threshold tied to `MIN_SPACE` is proved equal to the base lane | Mutant 110 (109 in the changed revision) survived on an argument that a formal search showed wrong, and review row L14 was not run | `lane_mutants`, Design review |
+
+The RTL of both revisions and the lane's layout are those of release 1.0, and so is the lane ECO. The base revision's RTL has been frozen since commit 8071c66, and the changed revision's RTL is the patch in eco/. The base revision's figures come from the 1.1 release run (3134b47), and the changed revision's from release 1.0 unless a row says otherwise.
 
 | Target | Specification | Base revision | Changed revision | Run |
 |---|---|---|---|---|
-| Clock `clk` | 666.67 ps (1.5 GHz), setup at SS | lane +10.1 ps; top +11.8 ps; flat +9.6 ps | lane +7.7 ps; top +12.5 ps; flat +7.7 ps | `release_1_0` |
-| Hold at SS and FF | no negative slack | lane +8.0 ps; top +6.9 ps at FF; flat +6.9 ps | lane +8.5 ps; top +6.9 ps at FF; flat +6.9 ps | `release_1_0` |
-| Clock balance across the hierarchy | each column's registers within 10 ps of its lanes' | -5.9 to -4.4 ps at SS, -4.8 to -2.9 ps at FF | -6.1 to -4.5 ps at SS, -5.0 to -3.0 ps at FF | `release_1_0` |
+| Clock `clk` | 666.67 ps (1.5 GHz), setup at SS | lane +10.1 ps; top +19.8 ps; flat +22.2 ps | lane +7.7 ps; top +12.5 ps; flat +7.7 ps | `release_1_1`; changed `release_1_0` |
+| Hold at SS and FF | no negative slack | lane +8.0 ps; top +7.5 ps at FF; flat +7.5 ps | lane +8.5 ps; top +6.9 ps at FF; flat +6.9 ps | `release_1_1`; changed `release_1_0` |
+| Clock balance across the hierarchy | each column's registers within 10 ps of its lanes' | -3.5 to +3.7 ps at SS, -1.3 to +1.3 ps at FF | -6.1 to -4.5 ps at SS, -5.0 to -3.0 ps at FF (release 1.0 layout) | `release_1_1`; changed `release_1_0` |
 | Merger loop | at least 60 ps at SS kept for the late change; met after it | +78.9 ps through the gap compare to `in_ready`; +87.7 ps register to register | +7.5 ps into `in_ready` (the ECO stage's timing), +7.7 ps worst in sign-off; +69.8 ps register to register | `release_1_0`, `lane_eco_trial` |
 | Sustained rate | at least 900 crossings per 1000 cycles per lane | lane bench 924, top bench 908 (slowest lane) | lane bench 924, top bench 908 | `release_1_0`, `eco_tests` |
 | Lane utilization | 66% | 66.0% of the core | 66.2% | `release_1_0` |
 | Lane outline | about 2:1, at most 14,400 um2 | 168.318 x 85.32 um (14,361 um2), 1.97:1 | the same outline | `release_1_0` |
-| Top outline, channels | about 7:2, channels at most 10 um, at most 146,500 um2 | 706.428 x 204.93 um (144,768 um2), 3.45:1, channels 8 um | the same layout | `release_1_0` |
+| Top outline, channels | about 7:2, channels at most 10 um, at most 146,500 um2 | 706.428 x 204.93 um (144,768 um2), 3.45:1, channels 8 um; global route with no overflow | the same outline | `release_1_1`, `top_overflow` |
 | SLVT share | at most 32% of cells | 0% at both levels | 44 of 33,870 lane cells (0.13%) | `lane_eco_trial` |
-| Static IR drop | lane 0.5%, top 2.5%, 3% in all on each rail | VDD 0.188% + 1.032% = 1.22%, VSS 0.191% + 1.069% = 1.26% | VDD 0.188% + 1.033% = 1.22%, VSS 0.191% + 1.070% = 1.26% | `release_1_0` |
-| Size | about 305,000 placed cells, 56 SRAMs | 315,369 cells (8 x 33,725 lane + 45,569 top), 56 SRAMs | 316,529 cells (8 x 33,870 lane + 45,569 top) | `release_1_0` |
+| Static IR drop | lane 0.5%, top 2.5%, 3% in all on each rail | VDD 0.188% + 0.955% = 1.14%, VSS 0.191% + 0.958% = 1.15% | VDD 1.22%, VSS 1.26% (release 1.0 layout) | `release_1_1`; changed `release_1_0` |
+| Size | about 305,000 placed cells, 56 SRAMs | 316,801 cells (8 x 33,725 lane + 47,001 top), 56 SRAMs | 316,529 cells (8 x 33,870 lane + 45,569 top, release 1.0 layout) | `release_1_1`; changed `release_1_0` |
 | ECO budget | at most 150 cells added or moved a lane | | 150 added, 0 moved (19 resized in place, 5 removed) | `release_1_0` |
-| DRC, LVS, equivalence | clean | pass at both levels; the equivalence checker proves both routed netlists equal to the RTL | pass at both levels; the ECO's routed lane is proved equal to the changed RTL through the changed synthesis | `release_1_0` |
-| Coverage, mutants | 90% of lines and branches; 85% of 30 and 70% of 20 mutants | pass at both levels; lane 30 of 30 and 19 of 20 | pass at both levels; lane 30 of 30 and 18 of 20 | `release_1_0`, `eco_tests` |
+| DRC, LVS, equivalence | clean | pass at both levels in the 1.1 run; the equivalence checker proves both routed netlists equal to the RTL | pass at both levels; the ECO's routed lane is proved equal to the changed RTL through the changed synthesis | `release_1_0` |
+| Coverage, mutants | 90% of lines and branches; 85% of 30 and 70% of 20 mutants | pass at both levels; lane 30 of 30 and 20 of 20, top 29 of 30 and 20 of 20 | lane 30 of 30 and 19 of 20, the survivor (110) proved equivalent | `release_1_1`; changed `lane_mutants` |
 | Cycle-exact check | every output on the same cycle as the reference model | every lane run compares every port in every cycle; fails on a copy with one more pipeline stage | every changed run, against the changed model | `cycle_exact_check`, `eco_tests` |
-| Scan | every chain shifts, none mixes clocks | lane 4 chains of 1,934 flops; top 32 lane chains, 4 `clk` and 1 `hclk` chains | lane chains of 1,934, 1,938, 1,959 and 1,934 flops, the 29 new flops in chains 1 and 2; top 32 lane chains with them, 4 `clk` and 1 `hclk` chains | `release_1_0` |
+| Scan | every chain shifts, none mixes clocks; shift and capture timed | lane 4 chains of 1,934 flops; top 32 lane chains, 4 `clk` and 1 `hclk` chains (72,564 and 131 flops); `scan_en` timed live in the shift mode | lane chains of 1,934, 1,938, 1,959 and 1,934 flops; top 32 lane chains with them, 4 `clk` and 1 `hclk` chains | `release_1_1`, `scan_enable`; changed `release_1_0` |
 
 What is not signed off, or open:
 
-- Global routing of the top leaves 1 to 2 tracks of overflow in the spine's middle rows beside the column clock clusters, each edge with free tracks, and detailed routing has no violation. Sign-off does not judge the global route, so the top's runs of both revisions pass, but the specification's own rule of no overflow is not met. Four attempts moved it or left it (`top_overflow`, signoff/pending).
-- Lane mutant 110 (the re-sort's repeat-buffer limit) survives. No run reaches the state where it acts, and the argument for that in the design review is not a proof.
+- No 1.1 release run has passed: the first one failed the base top's `crossings` check (fixed in e577c13 and checked alone on the same layout), and the changed revision's part of that run did not end before this text was written (`release_1_1`). The next step is a `make release` and `make handoff` from a new clone.
+- The changed lane passed its whole sign-off with the release bars in the 1.1 run (setup +7.5 ps, hold +8.5 ps, 150 cells changed), but the changed top has not been signed off on the new top layout. Its figures above are release 1.0's, and its record of figures (eco/runs/signoff.csv) was renewed with runs of single checks.
+- The read-back of the hand-off constraints has run on the base revision in a scratch folder and runs in CI on the lane, but not in a release clone.
 - The base merger loop's winding and width paths from the re-sort's output register keep +55.6 and +37.8 ps at SS, under the 60 ps that the specification keeps for the loop. The changed lane's loop into `in_ready` keeps +7.5 ps, since the late change's select sits in it.
 - The SRAMs are the kit's fakeram views, typical only, so every figure that rests on their timing or power is an estimate (Integration notes, Known limits).
-- The scan capture and the change of `scan_en` are not timed (the block is constrained in `func` and `shift` only).
-- The release run's changed revision was run again in the same clone after the fixes, not in a new clone; the base revision's inputs did not change between the two commits (`release_1_0`).
-- The changed lane's mutants leave two survivors (control draw 109 and 110), argued in the design review and not proved.
+- A capture at the functional clock (at-speed test) is not timed.
+
+signoff/pending is empty: the top's global route has no overflow since the spine's placement was changed (`top_overflow`).
 
 ## Using the repository
 
