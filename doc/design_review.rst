@@ -234,7 +234,7 @@ The Specification's Late change section and the ECO plan (eco/plan.rst) were giv
      - A proof against the changed RTL alone shares any fault of the patch.
      - moderate
      - Also prove the ECO netlist with ``MIN_SPACE_SOLDER`` tied to ``MIN_SPACE`` equal to the base netlist.
-     - eco/equal_thresholds.sh proves the changed merger equal to the base merger with equal thresholds, by induction. The equivalence checker proves the ECO's routed netlist equal to the base routed netlist from reset (``tools/eqcheck/equal_thresholds.py``, EQUIVALENT in 293 s on two threads). In a copy of the ECO netlist the ten ``MIN_SPACE_SOLDER`` flops load ``MIN_SPACE``'s data, so ``SOLDER_LIMIT`` follows ``SPACE_LIMIT``. Reads of 0x103 are turned into reads of the unused word 0x1ff in both designs, because the base reads 0 there. A copy with one gate of the second compare swapped fails, with ``span_data`` differing in frame 126 of the checker's trace.
+     - eco/equal_thresholds.sh proves the changed merger equal to the base merger with equal thresholds, by induction. The equivalence checker proves the ECO's routed netlist equal to the base routed netlist from reset (``make eco-equal-thresholds``, equal in 293 s on two threads). In a copy of the ECO netlist the ten ``MIN_SPACE_SOLDER`` flops load ``MIN_SPACE``'s data, so ``SOLDER_LIMIT`` follows ``SPACE_LIMIT``. Reads of 0x103 are turned into reads of the unused word 0x1ff in both designs, because the base reads 0 there. A copy with one gate of the second compare swapped fails, with ``span_data`` differing in frame 126 of the checker's trace.
    * - L15
      - The test list has no mid-traffic reset, no write in flight, no decode isolation and no limit near the top of the 19-bit range.
      - moderate

@@ -15,8 +15,8 @@ Base revision
    ir_split: pass
    flat_timing: pass
    scan_shift: PASS (lane 4 chains of 1934 flops; top clk 72564 and hclk 131 scan flops)
-   eqcheck: ebe_lane: PASS in 13 s
-   eqcheck: ebe_top: PASS in 8 s
+   equivalence, ebe_lane: PASS in 13 s
+   equivalence, ebe_top: PASS in 8 s
    reset check: ebe_lane PASS, ebe_top PASS
    signoff: base revision failed; signoff run signoff/ebe_top.toml -j 14 --release
 
