@@ -1,7 +1,7 @@
 Release 1.1, first release run
 ==============================
 
-The release run for 1.1 (``make release NUM_CORES=14``) started at 15:12 UTC on 2026-12-23 from a clean clone of commit 3134b47, with the locked limits beside the clone. It did not pass, so release 1.1 is not declared. The base revision's top failed one check, ``crossings``, on a reset crossing that the live scan enable opens in the shift mode (below), and every other sign-off check and project script of the base revision passed. The fix (e577c13) changes only the top's sign-off configuration of both revisions. A second release run from a new clone of the fixed commit was not started, because it takes over two hours and did not fit in the time left.
+The release run for 1.1 (``make release NUM_CORES=14``) started at 15:12 UTC on 2026-12-23 from a clean clone of commit 3134b47, with the locked limits beside the clone. It did not pass, so release 1.1 is not declared. The top of each revision failed one check, ``crossings``, on a reset crossing that the live scan enable opens in the shift mode (below), and every other sign-off check passed at both levels of both revisions, as did every project script of the base revision. The fix (e577c13) changes only the top's sign-off configuration of both revisions. A second release run from a new clone of the fixed commit was not started, because it takes over two hours and did not fit in the time left.
 
 An earlier start from a clone of f125ec8 was stopped at 14:55, before any figure was taken, because a CI run on the same commit failed the top's floorplan check (column 0's spine region reached past lane 0, ``top_overflow``). The fix is 3134b47.
 
@@ -67,7 +67,11 @@ Changed revision
    eco_check: cells added 150, moved 0, given another master in place 19, removed 5
    SIGNOFF PASS ebe_lane: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
 
-The changed lane passed with the release bars: setup +7.5 ps at SS (the merger loop into ``in_ready``), hold +8.5 ps, 64.48 mW, drop 0.191%, 33,870 placed cells, 150 cells changed. The ECO's own timing step read hold +10.1 ps into the patch's flops at FF. The changed top's whole sign-off run started at 16:45 and had not ended when this record was written. It reads the changed revision's configuration at 3134b47, whose reset crossing entry covers the functional mode only, so it will fail ``crossings`` as the base top did.
+The changed lane passed with the release bars: setup +7.5 ps at SS (the merger loop into ``in_ready``), hold +8.5 ps, 64.48 mW, drop 0.191%, 33,870 placed cells, 150 cells changed. The ECO's own timing step read hold +10.1 ps into the patch's flops at FF. The changed top failed the same check and passed the other 29 with the release bars::
+
+   SIGNOFF FAIL ebe_top (not signed off): 29 passed; failed: crossings; not applicable: lock, antenna, rebuilt, faults
+
+It read the changed revision's configuration at 3134b47, whose reset crossing entry covered the functional mode only. Its figures: setup +21.2 ps at SS, hold +7.5 ps at FF, 527.1 mW (within 2% of the record's power row), drop 0.959%, 47,001 placed cells. The drop split gives 1.143% on VDD and 1.150% on VSS. With the fixed configuration, ``--only crossings`` on the changed top in a changed copy built outside the release clone passed 10 of 10 items. The changed revision's flat timing, scan shift, equivalence and reset steps were still running when this record was written.
 
 What failed or went unchecked
 -----------------------------

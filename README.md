@@ -8,7 +8,7 @@ The routed lane, 168.3 um wide: the seven SRAMs (outlined in red) along the nort
 
 ## Release status
 
-Release 1.0 (51c87b6, record `release_1_0`) is the last declared release. The commits since then prepare release 1.1 (below). Its first release run, from a clean clone of 3134b47 (record `release_1_1`), passed every sign-off check and project script of the base revision but one: the top's `crossings` check failed on the core reset's crossing in the shift mode, which the live scan enable opens. The entry is now listed for that mode (e577c13), and the check passes on the same layout, but no release run from a new clone has passed since, so 1.1 is not declared. Figures in the table name their run. To rebuild release 1.0, check out 51c87b6 and run `make release`, then `make handoff`.
+Release 1.0 (51c87b6, record `release_1_0`) is the last declared release. The commits since then prepare release 1.1 (below). Its first release run, from a clean clone of 3134b47 (record `release_1_1`), passed every sign-off check of both revisions but one: each top's `crossings` check failed on the core reset's crossing in the shift mode, which the live scan enable opens. Every project script of the base revision passed. The entry is now listed for that mode (e577c13), and the check passes on the same layout, but no release run from a new clone has passed since, so 1.1 is not declared. Figures in the table name their run. To rebuild release 1.0, check out 51c87b6 and run `make release`, then `make handoff`.
 
 ### Changes since release 1.0
 
@@ -43,8 +43,8 @@ The RTL of both revisions and the lane's layout are those of release 1.0, and so
 
 What is not signed off, or open:
 
-- No 1.1 release run has passed: the first one failed the base top's `crossings` check (fixed in e577c13 and checked alone on the same layout), and the changed revision's part of that run did not end before this text was written (`release_1_1`). The next step is a `make release` and `make handoff` from a new clone.
-- The changed lane passed its whole sign-off with the release bars in the 1.1 run (setup +7.5 ps, hold +8.5 ps, 150 cells changed), but the changed top has not been signed off on the new top layout. Its figures above are release 1.0's, and its record of figures (eco/runs/signoff.csv) was renewed with runs of single checks.
+- No 1.1 release run has passed: the first one failed both tops' `crossings` check (fixed in e577c13 and checked alone on the same layouts), and the changed revision's project scripts had not ended when this text was written (`release_1_1`). The next step is a `make release` and `make handoff` from a new clone.
+- In the 1.1 run the changed lane passed its whole sign-off with the release bars (setup +7.5 ps, hold +8.5 ps, 150 cells changed), and the changed top passed 29 of 30 checks on the new layout (setup +21.2 ps, hold +7.5 ps, 527.1 mW, `crossings` failed as in the base). Its project scripts had not ended when this text was written, so the changed column above keeps release 1.0's figures where the 1.1 run gave none.
 - The read-back of the hand-off constraints has run on the base revision in a scratch folder and runs in CI on the lane, but not in a release clone.
 - The base merger loop's winding and width paths from the re-sort's output register keep +55.6 and +37.8 ps at SS, under the 60 ps that the specification keeps for the loop. The changed lane's loop into `in_ready` keeps +7.5 ps, since the late change's select sits in it.
 - The SRAMs are the kit's fakeram views, typical only, so every figure that rests on their timing or power is an estimate (Integration notes, Known limits).
