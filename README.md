@@ -24,8 +24,8 @@ The RTL of both revisions and the lane's layout are those of release 1.0, and so
 
 | Target | Specification | Base revision | Changed revision | Run |
 |---|---|---|---|---|
-| Clock `clk` | 666.67 ps (1.5 GHz), setup at SS | lane +10.1 ps; top +19.8 ps; flat +22.2 ps | lane +7.7 ps; top +12.5 ps; flat +7.7 ps | `release_1_1`; changed `release_1_0` |
-| Hold at SS and FF | no negative slack | lane +8.0 ps; top +7.5 ps at FF; flat +7.5 ps | lane +8.5 ps; top +6.9 ps at FF; flat +6.9 ps | `release_1_1`; changed `release_1_0` |
+| Clock `clk` | 666.67 ps (1.5 GHz), setup at SS | lane +10.1 ps; top +19.8 ps; flat +22.2 ps | lane +7.5 ps; top +21.2 ps (`release_1_1`); flat +7.7 ps (`release_1_0`) | `release_1_1` |
+| Hold at SS and FF | no negative slack | lane +8.0 ps; top +7.5 ps at FF; flat +7.5 ps | lane +8.5 ps; top +7.5 ps at FF (`release_1_1`); flat +6.9 ps (`release_1_0`) | `release_1_1` |
 | Clock balance across the hierarchy | each column's registers within 10 ps of its lanes' | -3.5 to +3.7 ps at SS, -1.3 to +1.3 ps at FF | -6.1 to -4.5 ps at SS, -5.0 to -3.0 ps at FF (release 1.0 layout) | `release_1_1`; changed `release_1_0` |
 | Merger loop | at least 60 ps at SS kept for the late change; met after it | +78.9 ps through the gap compare to `in_ready`; +87.7 ps register to register | +7.5 ps into `in_ready` (the ECO stage's timing), +7.7 ps worst in sign-off; +69.8 ps register to register | `release_1_0`, `lane_eco_trial` |
 | Sustained rate | at least 900 crossings per 1000 cycles per lane | lane bench 924, top bench 908 (slowest lane) | lane bench 924, top bench 908 | `release_1_0`, `eco_tests` |
