@@ -71,7 +71,7 @@ The changed lane passed with the release bars: setup +7.5 ps at SS (the merger l
 
    SIGNOFF FAIL ebe_top (not signed off): 29 passed; failed: crossings; not applicable: lock, antenna, rebuilt, faults
 
-It read the changed revision's configuration at 3134b47, whose reset crossing entry covered the functional mode only. Its figures: setup +21.2 ps at SS, hold +7.5 ps at FF, 527.1 mW (within 2% of the record's power row), drop 0.959%, 47,001 placed cells. The drop split gives 1.143% on VDD and 1.150% on VSS. With the fixed configuration, ``--only crossings`` on the changed top in a changed copy built outside the release clone passed 10 of 10 items. The changed revision's flat timing, scan shift, equivalence and reset steps were still running when this record was written.
+It read the changed revision's configuration at 3134b47, whose reset crossing entry covered the functional mode only. Its figures: setup +21.2 ps at SS, hold +7.5 ps at FF, 527.1 mW (within 2% of the record's power row), drop 0.959%, 47,001 placed cells. The drop split gives 1.143% on VDD and 1.150% on VSS. With the fixed configuration, ``--only crossings`` on the changed top in a changed copy built outside the release clone passed 10 of 10 items. Of the changed revision's project scripts, the drop split, flat timing and the lane's scan shift passed. Flat timing read +7.5 ps of setup at SS (the lanes' merger loop) and +7.5 ps of hold at FF, with the columns -3.7 to +3.5 ps from their lanes at SS and -1.4 to +1.2 ps at FF. The top's scan shift, both equivalence proofs and the reset check were still running when this record was written.
 
 What failed or went unchecked
 -----------------------------

@@ -24,9 +24,9 @@ The RTL of both revisions and the lane's layout are those of release 1.0, and so
 
 | Target | Specification | Base revision | Changed revision | Run |
 |---|---|---|---|---|
-| Clock `clk` | 666.67 ps (1.5 GHz), setup at SS | lane +10.1 ps; top +19.8 ps; flat +22.2 ps | lane +7.5 ps; top +21.2 ps (`release_1_1`); flat +7.7 ps (`release_1_0`) | `release_1_1` |
-| Hold at SS and FF | no negative slack | lane +8.0 ps; top +7.5 ps at FF; flat +7.5 ps | lane +8.5 ps; top +7.5 ps at FF (`release_1_1`); flat +6.9 ps (`release_1_0`) | `release_1_1` |
-| Clock balance across the hierarchy | each column's registers within 10 ps of its lanes' | -3.5 to +3.7 ps at SS, -1.3 to +1.3 ps at FF | -6.1 to -4.5 ps at SS, -5.0 to -3.0 ps at FF (release 1.0 layout) | `release_1_1`; changed `release_1_0` |
+| Clock `clk` | 666.67 ps (1.5 GHz), setup at SS | lane +10.1 ps; top +19.8 ps; flat +22.2 ps | lane +7.5 ps; top +21.2 ps (`release_1_1`); flat +7.5 ps | `release_1_1` |
+| Hold at SS and FF | no negative slack | lane +8.0 ps; top +7.5 ps at FF; flat +7.5 ps | lane +8.5 ps; top +7.5 ps at FF (`release_1_1`); flat +7.5 ps | `release_1_1` |
+| Clock balance across the hierarchy | each column's registers within 10 ps of its lanes' | -3.5 to +3.7 ps at SS, -1.3 to +1.3 ps at FF | -3.7 to +3.5 ps at SS, -1.4 to +1.2 ps at FF | `release_1_1` |
 | Merger loop | at least 60 ps at SS kept for the late change; met after it | +78.9 ps through the gap compare to `in_ready`; +87.7 ps register to register | +7.5 ps into `in_ready` (the ECO stage's timing), +7.7 ps worst in sign-off; +69.8 ps register to register | `release_1_0`, `lane_eco_trial` |
 | Sustained rate | at least 900 crossings per 1000 cycles per lane | lane bench 924, top bench 908 (slowest lane) | lane bench 924, top bench 908 | `release_1_0`, `eco_tests` |
 | Lane utilization | 66% | 66.0% of the core | 66.2% | `release_1_0` |
@@ -43,8 +43,8 @@ The RTL of both revisions and the lane's layout are those of release 1.0, and so
 
 What is not signed off, or open:
 
-- No 1.1 release run has passed: the first one failed both tops' `crossings` check (fixed in e577c13 and checked alone on the same layouts), and the changed revision's project scripts had not ended when this text was written (`release_1_1`). The next step is a `make release` and `make handoff` from a new clone.
-- In the 1.1 run the changed lane passed its whole sign-off with the release bars (setup +7.5 ps, hold +8.5 ps, 150 cells changed), and the changed top passed 29 of 30 checks on the new layout (setup +21.2 ps, hold +7.5 ps, 527.1 mW, `crossings` failed as in the base). Its project scripts had not ended when this text was written, so the changed column above keeps release 1.0's figures where the 1.1 run gave none.
+- No 1.1 release run has passed: the first one failed both tops' `crossings` check (fixed in e577c13 and checked alone on the same layouts), and some of the changed revision's project scripts had not ended when this text was written (`release_1_1`). The next step is a `make release` and `make handoff` from a new clone.
+- In the 1.1 run the changed lane passed its whole sign-off with the release bars (setup +7.5 ps, hold +8.5 ps, 150 cells changed), and the changed top passed 29 of 30 checks on the new layout (setup +21.2 ps, hold +7.5 ps, 527.1 mW, `crossings` failed as in the base). Its drop split, flat timing and lane scan shift passed; its top scan shift, equivalence proofs and reset check had not ended when this text was written, so the changed column above keeps release 1.0's figures where the 1.1 run gave none.
 - The read-back of the hand-off constraints has run on the base revision in a scratch folder and runs in CI on the lane, but not in a release clone.
 - The base merger loop's winding and width paths from the re-sort's output register keep +55.6 and +37.8 ps at SS, under the 60 ps that the specification keeps for the loop. The changed lane's loop into `in_ready` keeps +7.5 ps, since the late change's select sits in it.
 - The SRAMs are the kit's fakeram views, typical only, so every figure that rests on their timing or power is an estimate (Integration notes, Known limits).
