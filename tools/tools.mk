@@ -37,6 +37,16 @@ define run_write_def
 	  flow/scripts/write_def.tcl > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
 endef
 
+# run_handoff_netlist: level, database, netlist
+# The delivered netlist, written from the level's database without the cells
+# that have no signal pin (scripts/handoff_netlist.tcl).
+define run_handoff_netlist
+	mkdir -p $(dir $(3))
+	DESIGN='$(1)' DATABASE='$(2)' OUT='$(3)' $(PNR_EXE) -exit -no_init -no_splash -threads 1 \
+	  scripts/handoff_netlist.tcl > $(3).log 2>&1 || { tail -20 $(3).log; exit 1; }
+	grep -h '^handoff_netlist' $(3).log
+endef
+
 # Project checks on a DEF
 OPENROAD_EXE ?= openroad
 PYTHON ?= python3
