@@ -199,7 +199,10 @@ pieces:
 # GDS, netlist and views are those of the changed revision. The SDC is the
 # project's, written out in plain commands with the port budgets' reference
 # pin, and each level's is then read back from the hand-off as an integrator
-# reads it. HANDOFF_REVISIONS=base takes the base revision alone.
+# reads it. The netlist is written from the level's database without the
+# cells that have no signal pin (fill, decap, tap), as the flow writes the
+# base revision's; the ECO stage's netlist of the changed lane keeps them.
+# HANDOFF_REVISIONS=base takes the base revision alone.
 HANDOFF ?= build/handoff
 HANDOFF_WORK ?= build/handoff_work
 HANDOFF_REVISIONS ?= base changed
@@ -269,11 +272,15 @@ define handoff_revision
 handoff-views-$(1):
 	$$(call run_handoff_sdc,ebe_lane,$$(HANDOFF_BUILD_$(1)_ebe_lane),$$(HANDOFF_SIGNOFF_$(1))/ebe_lane,,$$(HANDOFF_WORK)/$(1)/ebe_lane)
 	$$(call run_handoff_sdc,ebe_top,$$(HANDOFF_BUILD_$(1)_ebe_top),$$(HANDOFF_SIGNOFF_$(1))/ebe_top,$$(HANDOFF_BUILD_$(1)_ebe_lane)/abstract,$$(HANDOFF_WORK)/$(1)/ebe_top)
+	$$(call run_handoff_netlist,ebe_lane,$$(HANDOFF_DATABASE_$(1)_ebe_lane),$$(HANDOFF_WORK)/$(1)/ebe_lane/netlist/ebe_lane.v)
+	$$(call run_handoff_netlist,ebe_top,$$(HANDOFF_DATABASE_$(1)_ebe_top),$$(HANDOFF_WORK)/$(1)/ebe_top/netlist/ebe_top.v)
 	$$(PYTHON) scripts/handoff.py --revision $(1) --level ebe_lane --build $$(HANDOFF_BUILD_$(1)_ebe_lane) \
 	  --signoff $$(HANDOFF_SIGNOFF_$(1))/ebe_lane --database $$(HANDOFF_DATABASE_$(1)_ebe_lane) \
+	  --netlist $$(HANDOFF_WORK)/$(1)/ebe_lane/netlist/ebe_lane.v \
 	  --constraints $$(HANDOFF_WORK)/$(1)/ebe_lane --out $$(HANDOFF)/$(1)/ebe_lane
 	$$(PYTHON) scripts/handoff.py --revision $(1) --level ebe_top --build $$(HANDOFF_BUILD_$(1)_ebe_top) \
 	  --signoff $$(HANDOFF_SIGNOFF_$(1))/ebe_top --database $$(HANDOFF_DATABASE_$(1)_ebe_top) \
+	  --netlist $$(HANDOFF_WORK)/$(1)/ebe_top/netlist/ebe_top.v \
 	  --constraints $$(HANDOFF_WORK)/$(1)/ebe_top --out $$(HANDOFF)/$(1)/ebe_top
 endef
 $(foreach revision,base changed,$(eval $(call handoff_revision,$(revision))))

@@ -23,6 +23,8 @@ def main():
     parser.add_argument("--build", type=pathlib.Path, required=True, help="the level's build folder")
     parser.add_argument("--signoff", type=pathlib.Path, required=True, help="the level's whole sign-off run")
     parser.add_argument("--database", type=pathlib.Path, required=True)
+    parser.add_argument("--netlist", type=pathlib.Path, required=True,
+                        help="the level's netlist written from the database without cells that have no signal pin")
     parser.add_argument("--constraints", type=pathlib.Path, required=True,
                         help="folder with the level's generated LEVEL_MODE.sdc")
     parser.add_argument("--out", type=pathlib.Path, required=True)
@@ -34,7 +36,7 @@ def main():
         f"{level}.odb": args.database,
         f"{level}.def": args.build / "final" / f"{level}.def",
         f"{level}.gds": args.build / "final" / f"{level}.gds",
-        f"{level}.v": args.build / "final" / f"{level}.v",
+        f"{level}.v": args.netlist,
         f"{level}.lef": args.build / "abstract" / f"{level}.lef",
     }
     for corner in ("ss", "tt", "ff"):
