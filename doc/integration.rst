@@ -6,7 +6,7 @@ Fellah-EBE comes to you as one hardened block, ``ebe_top``, which contains ``LAN
 What you receive
 ----------------
 
-Every view is built by the Makefile from a checkout of the repository. ``make signoff`` builds both revisions of both levels and signs each of them off with a whole sign-off run, and ``make handoff`` then copies the views into ``build/handoff/REVISION/LEVEL``, with ``REVISION`` ``base`` or ``changed``. Each folder holds a manifest of the views' checksums and sources and the report of the sign-off run that passed them. ``make handoff`` refuses a level whose whole sign-off run did not end SIGNOFF PASS, or whose view is missing or empty. The release run of record (``release_1_0``) names the run behind each folder.
+Every view is built by the Makefile from a checkout of the repository. ``make signoff`` builds both revisions of both levels and signs each of them off with a whole sign-off run, and ``make handoff`` then copies the views into ``build/handoff/REVISION/LEVEL``, with ``REVISION`` ``base`` or ``changed``. Each folder holds a manifest of the views' checksums and sources and the report of the sign-off run that passed them. ``make handoff`` refuses a level whose whole sign-off run did not end SIGNOFF PASS, or whose view is missing or empty. The delivered netlist is written from the level's database without the cells that have no signal pin (fill, decap and tap cells), so that it reads with the Liberty views alone; the changed lane's own netlist from the ECO stage keeps them. ``make handoff`` then reads each level's constraints back in a plain timer session with the delivered netlist, Liberty and parasitics (Lane port budgets, below). The release run of record (``release_1_1``) names the run behind each folder.
 
 .. list-table::
    :header-rows: 1
@@ -72,7 +72,7 @@ You can reset either domain alone, at any time, also in mid-traffic. A core rese
 Port timing
 -----------
 
-Port delays count from the mean clock arrival at the block's registers. Each input is taken as driven by ``BUFx4_ASAP7_75t_L``, and each output as loaded with 5 fF. Minimum delays are 0, so inputs may change from the mean clock arrival on, and outputs hold until then.
+Port delays count from the mean clock arrival at the block's registers, which the hand-off constraints write out as one register's clock pin (for ``hclk`` a register 27.7 ps after the mean at SS, below). Each input is taken as driven by ``BUFx4_ASAP7_75t_L``, and each output as loaded with 5 fF. Minimum delays are 0, so inputs may change from the mean clock arrival on, and outputs hold until then.
 
 .. list-table::
    :header-rows: 1
@@ -120,6 +120,8 @@ Port delays count from the mean clock arrival at the block's registers. Each inp
 
 The north row holds lanes 0 to ⌈L/2⌉-1 and the south row the rest, so each head's fill unit sits on the die edge above or below its own lane.
 
+The hand-off's ``ebe_top_func.sdc`` and ``ebe_top_shift.sdc`` give each budget as ``-clock CLOCK -reference_pin`` on one register's clock pin, which the sign-off command's SDC helper picks and against which the top was signed off. In the 1.1 release run (``release_1_1``, ``make handoff``), the ``clk`` budgets count from ``g_fifo[5].u_fifo.entry[107]``, 515.0 ps at SS and 329.5 ps at FF, within 0.04 ps of the mean arrival at the top's ``clk`` registers. The ``hclk`` budgets count from ``u_ahb.hrdata[6]``, at 121.7 ps (SS) and 68.3 ps (FF), which is 27.7 ps and 15.4 ps after the mean arrival at the ``hclk`` registers (94.1 ps and 52.9 ps). A reader who counts the ``hclk`` budgets from that mean sees the AHB-Lite inputs arrive that much earlier (more setup slack, less hold slack) and the outputs required that much earlier. The AHB-Lite ports' paths were not timed against the mean alone.
+
 Lane port budgets
 ~~~~~~~~~~~~~~~~~
 
@@ -149,7 +151,7 @@ The lane was closed to these budgets at its pins, which the top's sign-off and f
 
 Each input is taken as driven by ``BUFx4_ASAP7_75t_L`` and each output as loaded with 5 fF.
 
-The hand-off's ``ebe_lane_func.sdc`` and ``ebe_lane_shift.sdc`` hold only standard SDC commands, so you can read them in any timer. Each budget is given as ``-clock clk -reference_pin`` on the clock pin of one register, the one whose arrival lies nearest the registers' mean arrival at SS and at FF alike, and the files set ``clk`` as a propagated clock. In the base lane the mean arrival is 213.6 ps at SS and 128.3 ps at FF, and the reference register ``u_resort.u_ring.g_group[1].word_q[130]`` lies within 0.05 ps of it at both corners. These figures come from the routed base lane of release 1.0 (51c87b6, lane sources unchanged since) with its sign-off parasitics, and count the ``BUFx4_ASAP7_75t_L`` driver on ``clk``. The views' insertion files (``ebe_lane_ss_insertion.txt``, ``ebe_lane_ff_insertion.txt``) give 206.3 ps and 124.5 ps instead, because the views are written with no driver on the pin, as the top's own tree drives it.
+The hand-off's ``ebe_lane_func.sdc`` and ``ebe_lane_shift.sdc`` hold only standard SDC commands, so you can read them in any timer. Each budget is given as ``-clock clk -reference_pin`` on the clock pin of one register, the one whose arrival lies nearest the registers' mean arrival at SS and at FF alike, and the files set ``clk`` as a propagated clock. In the base lane the mean arrival is 213.6 ps at SS and 128.3 ps at FF, and the reference register ``u_resort.u_ring.g_group[1].word_q[130]`` lies within 0.05 ps of it at both corners. These figures come from ``make handoff`` in the 1.1 release run (``release_1_1``; the base lane's layout is that of release 1.0) with the sign-off parasitics, and count the ``BUFx4_ASAP7_75t_L`` driver on ``clk``. In the changed lane the mean is 213.8 ps at SS and 128.4 ps at FF, and its reference register ``u_config.bias_table[1501]`` lies within 0.01 ps of it. The views' insertion files (``ebe_lane_ss_insertion.txt``, ``ebe_lane_ff_insertion.txt``) give 206.3 ps and 124.5 ps instead, because the views are written with no driver on the pin, as the top's own tree drives it.
 
 If you time the lane with ``-clock clk`` alone, the budgets count from the ``clk`` pin instead, one insertion delay before the registers. Every input then arrives that much earlier and every output is required that much earlier, so the inputs gain setup and lose hold, and the outputs the reverse. On the same layout in functional mode, the worst port paths move as follows (ps):
 
@@ -270,7 +272,7 @@ Known limits
 * Edges beyond the line and bin limits are dropped and counted, not recovered.
 * Only static drop is analysed. Dynamic drop and current density are not.
 * The ``span_ready`` inputs enable about 100 span registers behind each lane pin, so their window is the narrowest of the block's ports. On the layout of release 1.0 the block met their budget with at least +11.8 ps of setup and +10.9 ps of hold to spare in its own sign-off, and +10.5 ps and +17.3 ps read flat with the lanes (``release_1_0``). On the present layout flat timing reads +22.2 ps of setup at those pins (``release_1_1``).
-* In the changed revision the span merger's loop keeps +7.5 ps of setup at SS (+78.9 ps in the base revision), so the changed lane has no room left for a further change in that loop.
+* In the changed revision the span merger's loop keeps +7.5 ps of setup at SS in the ECO stage's timing and +7.7 ps in the changed lane's sign-off of the 1.1 release run (+78.9 ps in the base revision), so the changed lane has no room left for a further change in that loop.
 * ``LANES`` is fixed by synthesis. A different count needs a new top.
 * In the changed revision, software that writes only ``MIN_SPACE`` gets a different result for the solder-mask class than the base revision gives. Write ``MIN_SPACE_SOLDER`` to the same value to keep the base behaviour.
-* Each revision's sign-off at each level is recorded in runs/ (``release_1_0``, and ``release_1_1`` for the base revision on the present layout).
+* Each revision's sign-off at each level is recorded in runs/ (``release_1_0``, and ``release_1_1`` for both revisions on the present layout).
