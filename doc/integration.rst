@@ -120,7 +120,7 @@ Port delays count from the mean clock arrival at the block's registers, which th
 
 The north row holds lanes 0 to ⌈L/2⌉-1 and the south row the rest, so each head's fill unit sits on the die edge above or below its own lane.
 
-The hand-off's ``ebe_top_func.sdc`` and ``ebe_top_shift.sdc`` give each budget as ``-clock CLOCK -reference_pin`` on one register's clock pin, which the sign-off command's SDC helper picks and against which the top was signed off. In the 1.1 release run (``release_1_1``, ``make handoff``), the ``clk`` budgets count from ``g_fifo[5].u_fifo.entry[107]``, 515.0 ps at SS and 329.5 ps at FF, within 0.04 ps of the mean arrival at the top's ``clk`` registers. The ``hclk`` budgets count from ``u_ahb.hrdata[6]``, at 121.7 ps (SS) and 68.3 ps (FF), which is 27.7 ps and 15.4 ps after the mean arrival at the ``hclk`` registers (94.1 ps and 52.9 ps). A reader who counts the ``hclk`` budgets from that mean sees the AHB-Lite inputs arrive that much earlier (more setup slack, less hold slack) and the outputs required that much earlier. The AHB-Lite ports' paths were not timed against the mean alone.
+The hand-off's ``ebe_top_func.sdc`` and ``ebe_top_shift.sdc`` give each budget as ``-clock CLOCK -reference_pin`` on one register's clock pin, which the sign-off command's SDC helper picks and against which the top was signed off. In the 1.1 release run (``release_1_1``, ``make handoff``), the ``clk`` budgets count from ``g_fifo[5].u_fifo.entry[107]``, 515.0 ps at SS and 329.5 ps at FF, within 0.04 ps of the mean arrival at the top's ``clk`` registers. The ``hclk`` budgets count from ``u_ahb.hrdata[6]``, at 121.7 ps (SS) and 68.3 ps (FF), which is 27.7 ps and 15.4 ps after the mean arrival at the ``hclk`` registers (94.1 ps and 52.9 ps). A reader who counts the ``hclk`` budgets from that mean sees the AHB-Lite inputs arrive earlier (more setup slack, less hold slack) and the outputs required earlier. The ``hclk`` registers' arrivals fall in two groups (52 registers near 45 ps and 79 near 125 ps at SS), so no register lies near their mean. Timed against the mean itself (the base top's delivered ``ebe_top_func.sdc`` with each ``hclk`` budget moved from the pin to the mean, read in a plain timer session with the delivered netlist, Liberty and parasitics of the second 1.1 release run), the AHB-Lite ports keep input hold of +18.1 ps at SS and +2.6 ps at FF (into ``u_bridge.request_wdata[0]``, +12.4 ps against the pin), input setup of +312.6 ps, output setup of +462.3 ps and output hold of +47.3 ps. Only the functional mode was timed so.
 
 Lane port budgets
 ~~~~~~~~~~~~~~~~~
@@ -272,7 +272,7 @@ Known limits
 * Edges beyond the line and bin limits are dropped and counted, not recovered.
 * Only static drop is analysed. Dynamic drop and current density are not.
 * The ``span_ready`` inputs enable about 100 span registers behind each lane pin, so their window is the narrowest of the block's ports. On the layout of release 1.0 the block met their budget with at least +11.8 ps of setup and +10.9 ps of hold to spare in its own sign-off, and +10.5 ps and +17.3 ps read flat with the lanes (``release_1_0``). On the present layout flat timing reads +22.2 ps of setup at those pins (``release_1_1``).
-* In the changed revision the span merger's loop keeps +7.5 ps of setup at SS in the ECO stage's timing and +7.7 ps in the changed lane's sign-off of the 1.1 release run (+78.9 ps in the base revision), so the changed lane has no room left for a further change in that loop.
+* In the changed revision the span merger's loop keeps +7.5 ps of setup at SS in the ECO stage's timing and in the changed lane's sign-off of the 1.1 release run (+7.7 ps in an earlier release run on the same inputs) (+78.9 ps in the base revision), so the changed lane has no room left for a further change in that loop.
 * ``LANES`` is fixed by synthesis. A different count needs a new top.
 * In the changed revision, software that writes only ``MIN_SPACE`` gets a different result for the solder-mask class than the base revision gives. Write ``MIN_SPACE_SOLDER`` to the same value to keep the base behaviour.
 * Each revision's sign-off at each level is recorded in runs/ (``release_1_0``, and ``release_1_1`` for both revisions on the present layout).

@@ -596,3 +596,48 @@ overflow of a few trial global routes of the placed top.
      -
      -
      - every level within 0.4 ps of sign-off
+   * - ``release_1_1``, third run (of record), base revision, whole sign-off run with the release bars
+     - lane
+     - routed, sign-off PASS (29 checks)
+     - +10.1
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 33,725 cells, die 14,361 um2, drop 0.19%
+   * - ``release_1_1``, third run (of record), base revision, whole sign-off run with the release bars
+     - top
+     - routed, sign-off PASS (30 checks)
+     - +19.8
+     - 0
+     - +7.5 at FF
+     - 0
+     - 0
+     - 47,001 cells, die 144,768 um2, drop 0.96%
+   * - ``release_1_1``, third run (of record), changed revision, whole sign-off run with the release bars
+     - lane
+     - routed ECO, sign-off PASS (29 checks)
+     - +7.5
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 33,870 cells, 150 changed, drop 0.19%
+   * - ``release_1_1``, third run (of record), changed revision, whole sign-off run with the release bars
+     - top
+     - routed, sign-off PASS (30 checks)
+     - +21.2
+     - 0
+     - +7.5 at FF
+     - 0
+     - 0
+     - 47,001 cells, die 144,768 um2, drop 0.96%
+   * - ``release_1_1``, third run (of record), ``make handoff``, read-back of every delivered SDC
+     - lane, top
+     - PASS, every level of both revisions
+     - +7.5 (changed lane), +19.5 (base top)
+     - 0
+     - +7.5 at FF
+     -
+     -
+     - every level within 0.4 ps of sign-off
