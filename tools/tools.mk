@@ -17,6 +17,9 @@ define run_synth
 	SYNTH_PARAMETERS='$(SYNTH_PARAMETERS)' SYNTH_OUT='$(1)' SYNTH_REPORTS='$(2)' NUM_CORES='$(NUM_CORES)' \
 	$(SYNTH_EXE) --run-record $(2)/run.json tools/synth/synth.tcl > $(2)/synth.log 2>&1 \
 	  || { tail -30 $(2)/synth.log; exit 1; }
+	@# gatesyn only warns (SDC-002) where a constraint fails, and would go on without it.
+	@if grep -q 'SDC-002' $(2)/synth.log; then grep 'SDC-002' $(2)/synth.log | head -5; \
+	  echo "synth: FAIL, a constraint did not run ($(FUNC_SDC))"; rm -f $(1); exit 1; fi
 endef
 
 # Place and route: the stock flow, run on the router
@@ -68,7 +71,7 @@ SIGNOFF_EXE ?= signoff
 
 # run_early: layout or netlist, out folder
 define run_early
-	$(SIGNOFF_EXE) run signoff/$(LEVEL).toml --early $(1) --out $(2)
+	$(SIGNOFF_EXE) run signoff/$(SIGNOFF_LEVEL).toml --early $(1) --out $(2)
 endef
 
 # run_placed_timing: DEF, report
@@ -139,7 +142,7 @@ endef
 
 # run_early_top: placed DEF, out folder, with the lane's views
 define run_early_top
-	$(SIGNOFF_EXE) run signoff/ebe_top.toml -D lane_views=$(LANE_ABSTRACT) --early $(1) --out $(2)
+	$(SIGNOFF_EXE) run signoff/$(SIGNOFF_LEVEL).toml -D lane_views=$(LANE_ABSTRACT) --early $(1) --out $(2)
 endef
 
 # Four-state reset check of both levels' RTL
@@ -152,7 +155,7 @@ endef
 EQUIV_EXE ?= $(PYTHON) tools/eqcheck/run.py
 EQUIV_THREADS ?= 4
 define run_equivalence
-	$(EQUIV_EXE) $(LEVEL) --netlist $(1) --threads $(EQUIV_THREADS)
+	$(EQUIV_EXE) $(LEVEL) --netlist $(1) --threads $(EQUIV_THREADS) --out build/eqcheck/$(SIGNOFF_LEVEL)
 endef
 
 # run_equal_thresholds: the ECO lane with its solder threshold tied to
