@@ -7,7 +7,22 @@ SHELL := /bin/bash
 LEVEL ?= ebe_lane
 LANES ?= 8
 NUM_CORES ?= 8
-BUILD ?= build/$(LEVEL)
+
+# Speed grade: 1500 builds the levels ebe_lane and ebe_top, 1600 the levels
+# ebe_lane_1600 and ebe_top_1600, from the same RTL, flow and constraints.
+# What differs by grade (the clock period, the lane's spine budget, the
+# threshold voltages that repair may use) is in one settings file for each
+# level and grade, constraints/grades/LEVEL_GRADE.mk, which the flow's make files
+# and the constraints (constraints/grade.tcl) read.
+GRADE ?= 1500
+GRADE_TAG = $(if $(filter 1500,$(GRADE)),,_$(GRADE))
+SIGNOFF_LEVEL = $(LEVEL)$(GRADE_TAG)
+BUILD ?= build/$(SIGNOFF_LEVEL)
+GRADE_FILE := constraints/grades/$(LEVEL)_$(GRADE).mk
+GRADE_FILES := $(GRADE_FILE) constraints/grade.tcl
+include $(GRADE_FILE)
+export GRADE
+export GRADE_SETTINGS := $(CURDIR)/$(GRADE_FILE)
 
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= /opt/eda/bin/python3
@@ -42,7 +57,7 @@ ORFS_RESULTS := $(BUILD)/orfs/results/asap7/$(LEVEL)/base
 stage_files = $(wildcard flow/$(LEVEL)/$(1).mk flow/$(LEVEL)/$(1)_*.tcl)
 LATE_FILES = $(foreach stage,cts route final,$(call stage_files,$(stage)))
 FLOW_FILES := flow/$(LEVEL)/config.mk $(filter-out $(LATE_FILES),$(wildcard flow/$(LEVEL)/*.tcl flow/scripts/*.tcl)) \
-              $(FLOW_SDC) $(FUNC_SDC)
+              $(FLOW_SDC) $(FUNC_SDC) $(GRADE_FILES)
 STAMPS := $(BUILD)/stamps
 
 .PHONY: help ci signoff synth floorplan place cts route final views early reset-check equivalence scan-shift ir-split FORCE
@@ -55,6 +70,8 @@ help:
 	@echo "make equivalence LEVEL=...   the level's last netlist against its RTL"
 	@echo "make reset-check   four-state simulation of both levels' reset"
 	@echo "make cycle-check-demo  one added bias stage must stop every lane run at a cycle mismatch"
+	@echo "GRADE=1600         any of these for the 1.6 GHz grade (levels ebe_lane_1600, ebe_top_1600)"
+	@echo "make grade-signoff the 1.6 GHz grade to GDS, then its whole sign-off runs and scripts"
 	@echo "NUM_CORES=$(NUM_CORES) threads for one level at a time"
 
 # Checks that every landing must pass
@@ -71,10 +88,11 @@ signoff:
 	@failed=""; \
 	$(MAKE) --no-print-directory base-signoff || failed="$$failed base"; \
 	$(MAKE) --no-print-directory eco-signoff || failed="$$failed changed"; \
-	if [ -n "$$failed" ]; then echo "signoff: failed in the revisions:$$failed"; exit 1; fi; \
-	echo "signoff: both revisions, every step passed"
+	$(MAKE) --no-print-directory grade-signoff || failed="$$failed grade-1600"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed in:$$failed"; exit 1; fi; \
+	echo "signoff: both revisions and the 1.6 GHz grade, every step passed"
 
-.PHONY: release base-signoff eco-signoff
+.PHONY: release base-signoff eco-signoff grade-signoff
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
 
@@ -92,6 +110,26 @@ base-signoff:
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: base revision failed$$failed"; exit 1; fi; \
 	echo "signoff: base revision, every step passed"
+
+# The 1.6 GHz grade of the base revision (levels ebe_lane_1600 and
+# ebe_top_1600): its lane to GDS and views, its top on them, each with a
+# whole sign-off run, then every project script for the grade. Its design
+# files must match the base levels' at the grade's period.
+grade-signoff:
+	$(MAKE) --no-print-directory lane-final lane-views GRADE=1600
+	$(MAKE) --no-print-directory top-final GRADE=1600
+	@failed=""; \
+	for step in "$(PYTHON) scripts/grade_designs.py --check" \
+	            "$(SIGNOFF_EXE) run signoff/ebe_lane_1600.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS)" \
+	            "$(SIGNOFF_EXE) run signoff/ebe_top_1600.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS)" \
+	            "$(MAKE) --no-print-directory ir-split GRADE=1600" "$(MAKE) --no-print-directory flat-timing GRADE=1600" \
+	            "$(MAKE) --no-print-directory lane-scan-shift GRADE=1600" "$(MAKE) --no-print-directory top-scan-shift GRADE=1600" \
+	            "$(MAKE) --no-print-directory lane-equivalence GRADE=1600" "$(MAKE) --no-print-directory top-equivalence GRADE=1600" \
+	            "$(MAKE) --no-print-directory reset-check"; do \
+	  echo "== grade 1600: $$step"; $$step || failed="$$failed; $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: 1.6 GHz grade failed$$failed"; exit 1; fi; \
+	echo "signoff: 1.6 GHz grade, every step passed"
 
 # The changed revision on the base revision's routed databases: the lane ECO
 # and its views, the top streamed again and timed on them, the changed copy
@@ -148,10 +186,10 @@ equivalence:
 
 # Scan shift through every chain of the level's routed netlist; the top's
 # run takes the lane's netlist too
-SCAN_NETLISTS_ebe_lane = build/ebe_lane/final/ebe_lane.v
-SCAN_NETLISTS_ebe_top = build/ebe_top/final/ebe_top.v build/ebe_lane/final/ebe_lane.v
+SCAN_NETLISTS_ebe_lane = build/ebe_lane$(GRADE_TAG)/final/ebe_lane.v
+SCAN_NETLISTS_ebe_top = build/ebe_top$(GRADE_TAG)/final/ebe_top.v build/ebe_lane$(GRADE_TAG)/final/ebe_lane.v
 scan-shift:
-	$(PYTHON) scripts/scan_shift.py $(LEVEL) $(SCAN_NETLISTS_$(LEVEL)) --build build/scan_shift/$(LEVEL) \
+	$(PYTHON) scripts/scan_shift.py $(LEVEL) $(SCAN_NETLISTS_$(LEVEL)) --build build/scan_shift/$(SIGNOFF_LEVEL) \
 	  --report $(BUILD)/final/scan_shift.txt --threads $(NUM_CORES)
 
 # Flat timing of the top with each lane from its own netlist and parasitics,
@@ -159,19 +197,20 @@ scan-shift:
 # It reads both levels' last whole sign-off runs (netlists, parasitics of each
 # corner and the top's report), so run those first.
 .PHONY: flat-timing
-FLAT_LANE_SIGNOFF ?= build/signoff/ebe_lane
-FLAT_TOP_SIGNOFF ?= build/signoff/ebe_top
+FLAT_LANE_SIGNOFF ?= build/signoff/ebe_lane$(GRADE_TAG)
+FLAT_TOP_SIGNOFF ?= build/signoff/ebe_top$(GRADE_TAG)
 FLAT_STA ?= $(or $(shell command -v sta),$(PNR_EXE))
 FLAT_LIBS = $(filter-out %/ebe_lane_ss.lib %/ebe_lane_ff.lib,$(1))
 flat-timing:
+	GRADE_SETTINGS=$(CURDIR)/constraints/grades/ebe_top_$(GRADE).mk \
 	$(PYTHON) scripts/flat_timing.py --lane-signoff $(FLAT_LANE_SIGNOFF) --top-signoff $(FLAT_TOP_SIGNOFF) \
 	  --top-def $(FLAT_TOP_SIGNOFF)/layout/final.def \
 	  --libs-ss '$(call FLAT_LIBS,$(TIMING_LIBS))' --libs-ff '$(call FLAT_LIBS,$(TIMING_LIBS_FF))' --lanes $(LANES) \
-	  --sta $(FLAT_STA) --jobs 2 --threads $$(( $(NUM_CORES) > 1 ? $(NUM_CORES) / 2 : 1 )) --out build/flat
+	  --sta $(FLAT_STA) --jobs 2 --threads $$(( $(NUM_CORES) > 1 ? $(NUM_CORES) / 2 : 1 )) --out build/flat$(GRADE_TAG)
 
 # Static drop of each rail: the lane's own share, the top's, and their sum
 ir-split:
-	$(PYTHON) scripts/ir_split.py --lane build/signoff/ebe_lane/report.json --top build/signoff/ebe_top/report.json
+	$(PYTHON) scripts/ir_split.py --lane build/signoff/ebe_lane$(GRADE_TAG)/report.json --top build/signoff/ebe_top$(GRADE_TAG)/report.json
 
 # The top's drop with the lane's supply straps cut into SUPPLY_PIECES pieces
 # (16 in the hand-off views), to show that the figure has converged. It
@@ -243,6 +282,7 @@ define run_handoff_sdc
 	pids=""; \
 	for mode in func shift; do \
 	  DESIGN=$(1) MODE=$$mode SDC=constraints/$(1)_$$mode.sdc NETLIST=$(2)/final/$(1).v \
+	  GRADE_SETTINGS=$(CURDIR)/constraints/grades/$(1)_$(GRADE).mk \
 	  SPEF_SS=$(3)/parasitics/SS.spef SPEF_FF=$(3)/parasitics/FF.spef \
 	  LEFS='$(HANDOFF_LEFS) $(if $(4),$(4)/ebe_lane.lef)' \
 	  LIBS_SS='$(call kit_libs,SS,LVT SLVT) $(SRAM_LIBS) $(if $(4),$(4)/ebe_lane_ss.lib)' \
@@ -426,8 +466,8 @@ synth: $(NETLIST)
 
 SYNTH_SCRIPTS := tools/synth/synth.tcl $(wildcard tools/synth/$(LEVEL).tcl)
 
-$(STAMPS)/synth.sha: FORCE $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPTS)
-	$(call stamp,$(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPTS) $(SYNTH_LIBS) $(SYNTH_LEFS),$(SYNTH_VERSION) $(SYNTH_DONT_USE) $(SYNTH_BLACKBOXES) $(SYNTH_PARAMETERS))
+$(STAMPS)/synth.sha: FORCE $(RTL_FILES) $(FUNC_SDC) $(GRADE_FILES) $(SYNTH_SCRIPTS)
+	$(call stamp,$(RTL_FILES) $(FUNC_SDC) $(GRADE_FILES) $(SYNTH_SCRIPTS) $(SYNTH_LIBS) $(SYNTH_LEFS),$(SYNTH_VERSION) $(SYNTH_DONT_USE) $(SYNTH_BLACKBOXES) $(SYNTH_PARAMETERS))
 
 $(NETLIST): $(STAMPS)/synth.sha
 	@mkdir -p $(@D)/reports
@@ -494,8 +534,8 @@ $(BUILD)/final/$(LEVEL).def: $(STAMPS)/final.sha
 ABSTRACT := $(BUILD)/abstract
 views: $(ABSTRACT)/$(LEVEL).lef
 
-$(STAMPS)/views.sha: FORCE $(BUILD)/final/$(LEVEL).def $(FUNC_SDC) $(SHIFT_SDC) scripts/write_views.tcl
-	$(call stamp,$(ORFS_RESULTS)/6_final.odb $(BUILD)/final/$(LEVEL).spef $(FUNC_SDC) $(SHIFT_SDC) scripts/write_views.tcl,$(PNR_VERSION))
+$(STAMPS)/views.sha: FORCE $(BUILD)/final/$(LEVEL).def $(FUNC_SDC) $(SHIFT_SDC) $(GRADE_FILES) scripts/write_views.tcl
+	$(call stamp,$(ORFS_RESULTS)/6_final.odb $(BUILD)/final/$(LEVEL).spef $(FUNC_SDC) $(SHIFT_SDC) $(GRADE_FILES) scripts/write_views.tcl,$(PNR_VERSION))
 
 $(ABSTRACT)/$(LEVEL).lef: $(STAMPS)/views.sha
 	@mkdir -p $(@D) $(BUILD)/views
@@ -513,15 +553,15 @@ $(BUILD)/$(1): $(STAMPS)/$(1).sha
 endef
 
 PLACED := $(BUILD)/place/placed.def
-$(eval $(call check,place/floorplan_check.txt,$(PLACED) flow/$(LEVEL)/config.mk scripts/check_floorplan.tcl,$$(call run_check_floorplan,$(PLACED),$$@)))
-$(eval $(call check,place/timing.txt,$(PLACED) $(FUNC_SDC) scripts/placed_timing.tcl,$$(call run_placed_timing,$(PLACED),$$@)))
+$(eval $(call check,place/floorplan_check.txt,$(PLACED) flow/$(LEVEL)/config.mk $(GRADE_FILE) scripts/check_floorplan.tcl,$$(call run_check_floorplan,$(PLACED),$$@)))
+$(eval $(call check,place/timing.txt,$(PLACED) $(FUNC_SDC) $(GRADE_FILES) scripts/placed_timing.tcl,$$(call run_placed_timing,$(PLACED),$$@)))
 $(eval $(call check,place/placed.png,$(PLACED) scripts/picture.tcl,$$(call run_picture,$(PLACED),$$@)))
 $(eval $(call check,place/slvt.txt,$(PLACED) scripts/count_slvt.py,$$(call run_count_slvt,$(PLACED),$$@)))
 $(eval $(call check,cts/slvt.txt,$(BUILD)/cts/cts.def scripts/count_slvt.py,$$(call run_count_slvt,$(BUILD)/cts/cts.def,$$@)))
 $(eval $(call check,route/slvt.txt,$(BUILD)/route/routed.def scripts/count_slvt.py,$$(call run_count_slvt,$(BUILD)/route/routed.def,$$@)))
 $(eval $(call check,final/slvt.txt,$(BUILD)/final/$(LEVEL).def scripts/count_slvt.py,$$(call run_count_slvt,$(BUILD)/final/$(LEVEL).def,$$@)))
 $(eval $(call check,final/routed.png,$(BUILD)/final/$(LEVEL).def scripts/picture.tcl,$$(call run_picture,$(BUILD)/final/$(LEVEL).def,$$@,0.4)))
-$(eval $(call check,final/timing.txt,$(BUILD)/final/$(LEVEL).def $(FUNC_SDC) $(SHIFT_SDC) scripts/routed_timing.tcl,$$(call run_routed_timing,$(BUILD)/final/$(LEVEL).def,$$@)))
+$(eval $(call check,final/timing.txt,$(BUILD)/final/$(LEVEL).def $(FUNC_SDC) $(SHIFT_SDC) $(GRADE_FILES) scripts/routed_timing.tcl,$$(call run_routed_timing,$(BUILD)/final/$(LEVEL).def,$$@)))
 # Routed picture with the SRAMs outlined, 1,000 px wide
 .PHONY: macro-picture
 macro-picture: $(BUILD)/final/$(LEVEL).def
@@ -539,8 +579,8 @@ $(eval $(call check,final/route_check.txt,$(BUILD)/final/$(LEVEL).def $(BUILD)/f
 # Constraints and taps before routing: the placed lane, or the top's netlist
 EARLY_INPUT_ebe_lane := $(BUILD)/place/placed.def
 EARLY_INPUT_ebe_top := $(NETLIST)
-EARLY_OUT_ebe_lane := build/signoff_early_lane
-EARLY_OUT_ebe_top := build/signoff_early_top
+EARLY_OUT_ebe_lane := build/signoff_early_lane$(GRADE_TAG)
+EARLY_OUT_ebe_top := build/signoff_early_top$(GRADE_TAG)
 early: $(EARLY_INPUT_$(LEVEL))
 	$(call run_early,$<,$(EARLY_OUT_$(LEVEL)))
 
@@ -552,7 +592,7 @@ FORCE:
 # derived from the lane's abstract and from LANES, which synthesis used too.
 ifeq ($(LEVEL),ebe_top)
 export LANES
-export LANE_ABSTRACT ?= $(CURDIR)/build/ebe_lane/abstract
+export LANE_ABSTRACT ?= $(CURDIR)/build/ebe_lane$(GRADE_TAG)/abstract
 LANE_LEF := $(LANE_ABSTRACT)/ebe_lane.lef
 LANE_SLOW_LIB := $(LANE_ABSTRACT)/ebe_lane_ss.lib
 LANE_FAST_LIB := $(LANE_ABSTRACT)/ebe_lane_ff.lib

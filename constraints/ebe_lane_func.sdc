@@ -1,7 +1,8 @@
 # Lane partition, functional mode
 
-# Core clock
-create_clock -name clk -period 666.67 [get_ports clk]
+# Core clock, at the period of the level's speed grade
+source constraints/grade.tcl
+create_clock -name clk -period [grade CLK_PERIOD_PS] [get_ports clk]
 set_clock_uncertainty -setup 20 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -27,18 +28,19 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
 # Spine-facing inputs: records, configuration, reset
-# Each path runs from a spine flop to a port register of the lane. The 646 ps
-# left after uncertainty are split evenly, and the shortest outside delay is
-# the spine flop's clock-to-output at FF (27 ps) less 10 ps of hold margin.
+# Each path runs from a spine flop to a port register of the lane. The period
+# less 20 ps of uncertainty is split evenly (SPINE_BUDGET_PS: 323 ps at
+# 1.5 GHz, 302.5 at 1.6 GHz), and the shortest outside delay is the spine
+# flop's clock-to-output at FF (27 ps) less 10 ps of hold margin.
 set spine_inputs [get_ports {rec_valid rec_data[*] cfg_req cfg_write cfg_addr[*] cfg_wdata[*] rst_n}]
-set_input_delay {*}$core -max 323 $spine_inputs
+set_input_delay {*}$core -max [grade SPINE_BUDGET_PS] $spine_inputs
 set_input_delay {*}$core -min 17 $spine_inputs
 
 # Spine-facing outputs
 # The shortest outside delay is the spine flop's hold at FF (2 ps) and the
 # same 10 ps of margin.
 set spine_outputs [get_ports {rec_ready cfg_ack cfg_rdata[*] line_done}]
-set_output_delay {*}$core -max 323 $spine_outputs
+set_output_delay {*}$core -max [grade SPINE_BUDGET_PS] $spine_outputs
 set_output_delay {*}$core -min -12 $spine_outputs
 
 # Span port
@@ -56,7 +58,7 @@ set_output_delay {*}$core -max 305 [get_ports {span_valid span_data[*]}]
 set_output_delay {*}$core -min -12 [get_ports {span_valid span_data[*]}]
 
 # Scan ports, idle in this mode
-set_input_delay {*}$core -max 323 [get_ports scan_in[*]]
+set_input_delay {*}$core -max [grade SPINE_BUDGET_PS] [get_ports scan_in[*]]
 set_input_delay {*}$core -min 17 [get_ports scan_in[*]]
-set_output_delay {*}$core -max 323 [get_ports scan_out[*]]
+set_output_delay {*}$core -max [grade SPINE_BUDGET_PS] [get_ports scan_out[*]]
 set_output_delay {*}$core -min -12 [get_ports scan_out[*]]

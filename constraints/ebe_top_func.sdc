@@ -1,7 +1,8 @@
 # Top, functional mode
 
-# Core clock
-create_clock -name clk -period 666.67 [get_ports clk]
+# Core clock, at the period of the level's speed grade
+source constraints/grade.tcl
+create_clock -name clk -period [grade CLK_PERIOD_PS] [get_ports clk]
 set_clock_uncertainty -setup 20 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -52,15 +53,15 @@ set_output_delay {*}$fabric -min 0 $ahb_outputs
 # Core reset
 # rst_n is asynchronous and enters only a two-flop synchronizer. Bound its
 # wire to one core period and leave its hold unchecked.
-set_max_delay -ignore_clock_latency 666.67 -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency [grade CLK_PERIOD_PS] -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # Crossings between clk and hclk
 # The bridge holds its request word stable while the request is up, and every
 # handshake bit enters a synchronizer. Bound each crossing to one core period
 # so that the word settles before the request is seen, and leave hold unchecked.
-set_max_delay -ignore_clock_latency 666.67 -from [get_clocks clk] -to [get_clocks hclk]
-set_max_delay -ignore_clock_latency 666.67 -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency [grade CLK_PERIOD_PS] -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay -ignore_clock_latency [grade CLK_PERIOD_PS] -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 

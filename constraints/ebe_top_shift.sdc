@@ -54,8 +54,8 @@ set_output_delay {*}$fabric -min 0 $fabric_outputs
 # live, so that shift, the capture cycle and the enable's own paths to every
 # scan flop and clock gate are timed. Each clock's registers are timed
 # against that clock's budget. The budget on the other clock reaches them
-# as a crossing, which is bounded by one shift period, since the 666.67 ps
-# bound of the clock crossings below would count the 3000 ps budget in.
+# as a crossing, which is bounded by one shift period, since the one core
+# period that bounds the clock crossings below would count the 3000 ps budget in.
 set_input_delay {*}$core -max 3000 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
 set_input_delay {*}$fabric -max 3000 -add_delay [get_ports scan_en]
@@ -69,8 +69,10 @@ set_max_delay -ignore_clock_latency 10000 -from [get_clocks hclk] -through [get_
 set_max_delay -ignore_clock_latency 10000 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
-# Crossings between clk and hclk, bounded as in the functional mode
-set_max_delay -ignore_clock_latency 666.67 -from [get_clocks clk] -to [get_clocks hclk]
-set_max_delay -ignore_clock_latency 666.67 -from [get_clocks hclk] -to [get_clocks clk]
+# Crossings between clk and hclk, bounded as in the functional mode to one
+# core period of the level's speed grade
+source constraints/grade.tcl
+set_max_delay -ignore_clock_latency [grade CLK_PERIOD_PS] -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay -ignore_clock_latency [grade CLK_PERIOD_PS] -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]

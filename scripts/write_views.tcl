@@ -22,7 +22,7 @@ set source [open $::env(SDC)]
 set kept [lsearch -all -inline -not -regexp [split [read $source] \n] {^\s*set_driving_cell\s}]
 close $source
 set kept [lsearch -all -inline -not -regexp $kept {^\s*set_case_analysis\s.*scan_en}]
-lappend kept {set_input_delay {*}$core -max 323 [get_ports scan_en]}
+lappend kept {set_input_delay {*}$core -max [grade SPINE_BUDGET_PS] [get_ports scan_en]}
 lappend kept {set_input_delay {*}$core -min 17 [get_ports scan_en]}
 set views_sdc [file join $::env(WORK) [file rootname [file tail $::env(SDC)]]_views.sdc]
 set copy [open $views_sdc w]

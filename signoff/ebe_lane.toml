@@ -6,13 +6,16 @@ synth = "build/ebe_lane/synth/ebe_lane.v"
 def = "build/ebe_lane/final/ebe_lane.def"
 gds = "build/ebe_lane/final/ebe_lane.gds"
 
+# Each mode's constraints read the settings of the level's speed grade.
 [[mode]]
 name = "func"
 sdc = ["constraints/ebe_lane_func.sdc"]
+vars = { GRADE_SETTINGS = "constraints/grades/ebe_lane_1500.mk" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/ebe_lane_shift.sdc"]
+vars = { GRADE_SETTINGS = "constraints/grades/ebe_lane_1500.mk" }
 
 # Spine-facing inputs: half of the flop-to-flop path to a spine flop, with
 # 10 ps of hold margin below the spine flop's clock-to-output at FF. The

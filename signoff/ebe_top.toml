@@ -9,13 +9,16 @@ synth = "build/ebe_top/synth/ebe_top.v"
 def = "build/ebe_top/final/ebe_top.def"
 gds = "build/ebe_top/final/ebe_top.gds"
 
+# Each mode's constraints read the settings of the level's speed grade.
 [[mode]]
 name = "func"
 sdc = ["constraints/ebe_top_func.sdc"]
+vars = { GRADE_SETTINGS = "constraints/grades/ebe_top_1500.mk" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/ebe_top_shift.sdc"]
+vars = { GRADE_SETTINGS = "constraints/grades/ebe_top_1500.mk" }
 
 # Scan ports, idle in the functional mode, take the core budgets there.
 [[timing.port]]

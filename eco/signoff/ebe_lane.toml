@@ -23,13 +23,16 @@ figure = "cells_changed"
 value = "cells_added + cells_moved"
 max = 150
 
+# Each mode's constraints read the settings of the level's speed grade.
 [[mode]]
 name = "func"
 sdc = ["constraints/ebe_lane_func.sdc"]
+vars = { GRADE_SETTINGS = "constraints/grades/ebe_lane_1500.mk" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/ebe_lane_shift.sdc"]
+vars = { GRADE_SETTINGS = "constraints/grades/ebe_lane_1500.mk" }
 
 # Spine-facing inputs: half of the flop-to-flop path to a spine flop, with
 # 10 ps of hold margin below the spine flop's clock-to-output at FF. The

@@ -21,13 +21,16 @@ start = "../ebe_top/route/routed.def"
 keep = ["netlist", "clock_tree", "placement", "pins", "pin_order", "outline"]
 reason = "the late change is made inside the lanes only"
 
+# Each mode's constraints read the settings of the level's speed grade.
 [[mode]]
 name = "func"
 sdc = ["constraints/ebe_top_func.sdc"]
+vars = { GRADE_SETTINGS = "constraints/grades/ebe_top_1500.mk" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/ebe_top_shift.sdc"]
+vars = { GRADE_SETTINGS = "constraints/grades/ebe_top_1500.mk" }
 
 # Scan ports, idle in the functional mode, take the core budgets there.
 [[timing.port]]

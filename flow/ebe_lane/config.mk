@@ -4,17 +4,23 @@ export DESIGN_NAME = ebe_lane
 export DESIGN_NICKNAME = ebe_lane
 export PLATFORM = asap7
 LANE_FLOW = $(PROJECT_DIR)/flow/ebe_lane
+
+# Speed grade: the settings that differ by grade, from the file that the
+# project's make names in GRADE_SETTINGS (constraints/grades/LEVEL_GRADE.mk)
+include $(GRADE_SETTINGS)
 FLOW_SCRIPTS = $(PROJECT_DIR)/flow/scripts
 
 # Synthesis
 # The netlist comes from the project's own synthesis step.
 export SYNTH_NETLIST_FILES = $(LEVEL_BUILD)/synth/ebe_lane.v
 export SDC_FILE = $(PROJECT_DIR)/constraints/ebe_lane_flow.sdc
-export ABC_CLOCK_PERIOD_IN_PS = 666.67
+export ABC_CLOCK_PERIOD_IN_PS = $(CLK_PERIOD_PS)
 
 # Libraries
-# LVT first. SLVT joins only where repair needs it, within 32% of the cells.
-export ASAP7_USE_VT ?= LVT
+# LVT first, which gives the flops, clock buffers, taps and fill. SLVT joins
+# only where repair needs it, within 32% of the cells, at the grades that
+# list it.
+export ASAP7_USE_VT ?= $(GRADE_USE_VT)
 export CORNER = WC
 export CORNERS = slow fast
 SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib

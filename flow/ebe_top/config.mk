@@ -5,12 +5,16 @@ export DESIGN_NICKNAME = ebe_top
 export PLATFORM = asap7
 TOP_FLOW = $(PROJECT_DIR)/flow/ebe_top
 
+# Speed grade: the settings that differ by grade, from the file that the
+# project's make names in GRADE_SETTINGS (constraints/grades/LEVEL_GRADE.mk)
+include $(GRADE_SETTINGS)
+
 # Synthesis
 # The netlist comes from the project's synthesis step, with the lanes as
 # black boxes.
 export SYNTH_NETLIST_FILES = $(LEVEL_BUILD)/synth/ebe_top.v
 export SDC_FILE = $(PROJECT_DIR)/constraints/ebe_top_flow.sdc
-export ABC_CLOCK_PERIOD_IN_PS = 666.67
+export ABC_CLOCK_PERIOD_IN_PS = $(CLK_PERIOD_PS)
 
 # Lane abstract, timing views and layout
 LANE_ABSTRACT ?= $(PROJECT_DIR)/build/ebe_lane/abstract
@@ -21,8 +25,10 @@ export ADDITIONAL_GDS = $(LANE_ABSTRACT)/ebe_lane.gds
 export GDS_ALLOW_EMPTY = fakeram.*
 
 # Libraries
-# LVT first. SLVT joins only where repair needs it.
-export ASAP7_USE_VT ?= LVT
+# LVT first, which gives the flops, clock buffers, taps and fill. SLVT joins
+# only where repair needs it, within 32% of the cells, at the grades that
+# list it.
+export ASAP7_USE_VT ?= $(GRADE_USE_VT)
 export CORNER = WC
 export CORNERS = slow fast
 export ADDITIONAL_LEFS = $(LANE_LEF)

@@ -1,0 +1,79 @@
+# Lane partition, 1.6 GHz grade: the same RTL, bench and flow as ebe_lane,
+# built with the settings of constraints/grades/ebe_lane_1600.mk (make GRADE=1600)
+
+include = "signoff/ebe_lane_1600.limits.toml"
+design = "designs/ebe_lane_1600.json"
+
+[files]
+synth = "build/ebe_lane_1600/synth/ebe_lane.v"
+def = "build/ebe_lane_1600/final/ebe_lane.def"
+gds = "build/ebe_lane_1600/final/ebe_lane.gds"
+
+# Each mode's constraints read the settings of the level's speed grade.
+[[mode]]
+name = "func"
+sdc = ["constraints/ebe_lane_func.sdc"]
+vars = { GRADE_SETTINGS = "constraints/grades/ebe_lane_1600.mk" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ebe_lane_shift.sdc"]
+vars = { GRADE_SETTINGS = "constraints/grades/ebe_lane_1600.mk" }
+
+# Spine-facing inputs: half of the flop-to-flop path to a spine flop, with
+# 10 ps of hold margin below the spine flop's clock-to-output at FF. The
+# scan ports, idle in this mode, take the same budgets.
+[[timing.port]]
+name = ["rec_valid", "rec_data*", "cfg_req", "cfg_write", "cfg_addr*", "cfg_wdata*", "rst_n", "scan_in*"]
+modes = ["func"]
+input_ns = [0.017, 0.3025]
+
+# Spine-facing outputs, with 10 ps of hold margin over the spine flop's hold
+[[timing.port]]
+name = ["rec_ready", "cfg_ack", "cfg_rdata*", "line_done", "scan_out*"]
+modes = ["func"]
+output_ns = [-0.012, 0.3025]
+
+# Span port: the top's span budgets and 40 ps for its wire to the die edge;
+# span_ready also takes the top's clock derates each way
+[[timing.port]]
+name = ["span_ready"]
+modes = ["func"]
+input_ns = [-0.020, 0.380]
+
+[[timing.port]]
+name = ["span_valid", "span_data*"]
+modes = ["func"]
+output_ns = [-0.012, 0.305]
+
+# Scan shift: 30% of the shift period on every port
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 30]
+output_pct = [0, 30]
+
+# Drivers and loads of every port
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+# Scan flops, chains and their ports are added after synthesis.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+# Port bits that the lane never reads
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[10]", "cfg_wdata[11]", "cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]", "rec_data[61]", "rec_data[62]", "rec_data[63]"]
+reason = "no lane register is wider than 10 bits, so write data above bit 9 is dropped; the record's lane field has been used by the top to route the record and is not looked at again"
