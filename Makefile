@@ -169,7 +169,7 @@ cycle-check-demo:
 # Formal checks of the lane's surviving mutants
 .PHONY: formal eco-equal-thresholds
 formal:
-	verify/formal/run.sh
+	FLOW_HOME=$(FLOW_HOME) verify/formal/run.sh
 
 # The ECO lane, its solder threshold tied to MIN_SPACE, against the base lane
 eco-equal-thresholds:

@@ -8,6 +8,14 @@ out=$(realpath -m "${FORMAL_BUILD:-$root/build/proofs}")
 mkdir -p "$out"
 cd "$root/verify/formal"
 
+# Find the SRAM model of the kit
+# The proofs' files name it under $FLOW_HOME, which sby expands.
+export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
+if [ ! -f "$FLOW_HOME/platforms/asap7/verilog/fakeram7_256x32.sv" ]; then
+  echo "formal: FAIL, no fakeram7_256x32.sv under FLOW_HOME=$FLOW_HOME"
+  exit 1
+fi
+
 # File, task and the verdict that passes
 # A task that must fail passes only with a counterexample. For the block merge that is the check
 # of the check, a mutant that does change an output. For the re-sort it is the result: the state
