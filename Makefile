@@ -571,7 +571,7 @@ macro-picture: $(BUILD)/final/$(LEVEL).def
 # Router violations, overflow, unrouted nets and routed slack, against signoff/pending
 ROUTE_LOGS := $(BUILD)/orfs/logs/asap7/$(LEVEL)/base
 define run_check_route
-	$(PYTHON) scripts/check_route.py --level $(LEVEL) --logs $(ROUTE_LOGS) --def $(1) --timing $(2) 2>&1 | tee $(3); \
+	$(PYTHON) scripts/check_route.py --level $(SIGNOFF_LEVEL) --logs $(ROUTE_LOGS) --def $(1) --timing $(2) 2>&1 | tee $(3); \
 	test $${PIPESTATUS[0]} -eq 0
 endef
 $(eval $(call check,final/route_check.txt,$(BUILD)/final/$(LEVEL).def $(BUILD)/final/timing.txt signoff/pending scripts/check_route.py,$$(call run_check_route,$(BUILD)/final/$(LEVEL).def,$(BUILD)/final/timing.txt,$$@)))

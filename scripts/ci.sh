@@ -31,26 +31,40 @@ function_checks() {
 function_checks &
 function_pid=$!
 
+# the 1.6 GHz grade's flows through routing, and their early sign-off, beside the 1.5 GHz ones
+grade_flows() {
+  step grade_designs python3 scripts/grade_designs.py --check
+  step grade_lane_route make lane-final lane-views GRADE=1600 NUM_CORES=4
+  step grade_lane_early make lane-early GRADE=1600
+  step grade_top_place make top-place GRADE=1600 NUM_CORES=4
+  step grade_top_early make top-early-placed GRADE=1600
+  step grade_top_route make top-final GRADE=1600 NUM_CORES=4
+}
+grade_flows &
+grade_pid=$!
+
 # lane flow at full size through routing, its views and their constraints, then the top on those views
-step lane_route make lane-final lane-views NUM_CORES=8
+step lane_route make lane-final lane-views NUM_CORES=6
 step lane_handoff make lane-handoff-check
 step lane_early make lane-early
 step lane_eco make lane-eco
 step lane_scan make lane-scan-shift NUM_CORES=4
 step lane_equivalence make lane-equivalence
 step reset_check make reset-check
-step top_place make top-place NUM_CORES=8
+step top_place make top-place NUM_CORES=6
 step top_early make top-early-placed
-step top_route make top-final NUM_CORES=8
+step top_route make top-final NUM_CORES=6
 step top_equivalence make top-equivalence
 
 wait "$function_pid"
+wait "$grade_pid"
 
 # report every step
 passed=0
 failed=0
 echo
-for name in function_lane function_top eco_bench lane_route lane_handoff lane_early lane_eco lane_scan lane_equivalence reset_check top_place top_early top_route top_equivalence; do
+for name in function_lane function_top eco_bench lane_route lane_handoff lane_early lane_eco lane_scan lane_equivalence reset_check top_place top_early top_route top_equivalence \
+            grade_designs grade_lane_route grade_lane_early grade_top_place grade_top_early grade_top_route; do
   status="build/ci/$name.status"
   if [ ! -f "$status" ]; then
     echo "FAIL $name: no verdict"
