@@ -300,6 +300,36 @@ The spine flops' latency is matched to the lane's insertion delay at FF, where h
      - 30% of 10 ns
      - 0
 
+Speed grade 1.6 GHz
+~~~~~~~~~~~~~~~~~~~
+
+A head that writes 25.6 Gpixel/s runs ``clk`` at 1.6 GHz, a period of 625 ps, with the same 16 pixels a cycle. This grade is a second implementation of the same RTL in the same outlines, floorplan, pins, SRAM placement, power grid and clock structure. Its levels are ``ebe_lane_1600`` and ``ebe_top_1600``. Every limit but the ``func`` period of ``clk`` and the SRAM power for the drop analysis (4.267 and 2.667 mW, the 1.5 GHz figures scaled with the clock) is the one given above, the port budgets in picoseconds, ``hclk``, the shift clock and the SLVT ceiling of 32% of each level's cells included. The grade gains its time from threshold voltage, sizing, placement and clock skew, and carries no late change.
+
+The budgets follow from the same steps as at 1.5 GHz. A flop-to-flop path has 625 - 20 - 25 = 580 ps, so (70 + logic) × 1.05 <= 580 leaves 482 ps of logic, 40 ps less than the RTL was planned to. The paths that need more take SLVT cells, which repair chooses by slack. The top's port budgets stay 300 ps in and 265 ps out, so the room inside a ``clk`` input falls to (625 - 300 - 20 - 25) / 1.05 - 30 = 237 ps, and inside an output to (625 - 265 - 20) / 1.05 - 70 - 30 = 224 ps.
+
+The lane's spine-facing budgets split the 605 ps left after uncertainty in half, 302.5 ps on each side. The span ports keep the top's budgets plus the top's wire and clock (380 ps in, 305 ps out), so ``span_ready`` leaves 625 - 380 - 20 = 225 ps inside the lane, against 267 ps at 1.5 GHz. The minimum delays do not depend on the period and stay as in the table above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane ports at 1.6 GHz
+     - Max
+     - Min
+   * - spine-facing inputs and ``scan_in``
+     - 302.5 ps
+     - 17 ps
+   * - spine-facing outputs and ``scan_out``
+     - 302.5 ps
+     - -12 ps
+   * - ``span_ready``
+     - 380 ps
+     - -20 ps
+   * - ``span_valid``, ``span_data``
+     - 305 ps
+     - -12 ps
+
+The settings that differ by grade are kept in one file for each level and grade (``constraints/grades``): the period, the lane's spine budget and the threshold voltages that repair may use. The flow's make files and the constraints read the same file, so you build a grade with ``make GRADE=1600`` and the 1.5 GHz levels are built exactly as before.
+
 Floorplan
 ---------
 
