@@ -388,6 +388,36 @@ eco:
 	cp $(ECO_RESULTS)/6_final.v $(ECO_LANE)/final/ebe_lane.v
 	cp $(ECO_LANE)/timing_eco/routed.spef $(ECO_LANE)/final/ebe_lane.spef
 
+# Repeatability of the ECO patch (make eco-patch-repeat, after make lane-eco):
+# the patch script runs on the base lane's netlist and DEF once for each hash
+# seed, and every patch must equal the first byte for byte. Python's set order
+# follows the hash seed, so a walk of a set in the script shows up here as a
+# difference in the patch. Four seeds are used because two nets of a set come
+# out in the same order under two seeds half the time.
+ECO_REPEAT := $(ECO_LANE)/repeat
+ECO_REPEAT_SEEDS ?= 1 2 3 4
+ECO_PATCH_SCRIPT ?= scripts/eco_patch.py
+.PHONY: eco-patch-repeat
+eco-patch-repeat:
+	test -s $(ECO_LANE)/base/base.v && test -s $(ECO_LANE)/base/base.def
+	test $(words $(ECO_REPEAT_SEEDS)) -ge 2
+	rm -rf $(ECO_REPEAT) && mkdir -p $(ECO_REPEAT)
+	for seed in $(ECO_REPEAT_SEEDS); do \
+	  echo "eco-patch-repeat: patch with PYTHONHASHSEED=$$seed"; \
+	  PYTHONHASHSEED=$$seed $(PYTHON) $(ECO_PATCH_SCRIPT) --netlist $(ECO_LANE)/base/base.v \
+	    --def $(ECO_LANE)/base/base.def --platform $(PLATFORM_DIR) \
+	    --out $(ECO_REPEAT)/patch_$$seed.tcl > $(ECO_REPEAT)/patch_$$seed.txt \
+	    || { tail -5 $(ECO_REPEAT)/patch_$$seed.txt; exit 1; }; \
+	done
+	cd $(ECO_REPEAT) && sha256sum patch_*.tcl
+	first=$(ECO_REPEAT)/patch_$(firstword $(ECO_REPEAT_SEEDS)).tcl; \
+	for seed in $(wordlist 2,$(words $(ECO_REPEAT_SEEDS)),$(ECO_REPEAT_SEEDS)); do \
+	  cmp $$first $(ECO_REPEAT)/patch_$$seed.tcl \
+	    || { echo "eco-patch-repeat: FAIL, seeds $(firstword $(ECO_REPEAT_SEEDS)) and $$seed wrote different patches"; \
+	         diff $$first $(ECO_REPEAT)/patch_$$seed.tcl | head -20; exit 1; }; \
+	done
+	echo "eco-patch-repeat: PASS, $(words $(ECO_REPEAT_SEEDS)) hash seeds wrote the same patch"
+
 # The changed revision's top (make top-eco-gds): the base top's layout, streamed
 # again with the ECO lane's GDS in place of the base lane's
 ECO_TOP := build/eco_top

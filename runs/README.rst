@@ -641,3 +641,12 @@ overflow of a few trial global routes of the placed top.
      -
      -
      - every level within 0.4 ps of sign-off
+   * - ``eco_patch_order``, ECO patch in a fixed order, ``make lane-eco`` under any hash seed
+     - lane
+     - routed ECO
+     - +7.5 (+7.7 with the other order of the OA33 pins)
+     - 0
+     - +26.4 at SS (FF not timed)
+     -
+     -
+     - 150 cells added, 5 removed, 19 changed in place

@@ -342,7 +342,7 @@ def main():
         width_cone |= netlist.fanin_gates(netlist.insts[inst][1]["D"])
     width_d = {netlist.insts[inst][1]["D"] for inst in min_width.values()}
     width_only = set()
-    for gate in width_cone:
+    for gate in sorted(width_cone):
         loads = netlist.loads.get(netlist.output_net(gate), [])
         if all(load in width_cone or netlist.insts[load][1].get(pin) in width_d
                and load in min_width.values() for load, pin in loads):
@@ -350,7 +350,7 @@ def main():
     growing = True
     while growing:
         growing = False
-        for gate in list(width_only):
+        for gate in sorted(width_only):
             loads = netlist.loads.get(netlist.output_net(gate), [])
             if not all(load in width_only or load in min_width.values() for load, _ in loads):
                 width_only.discard(gate)
@@ -708,7 +708,7 @@ def main():
                     pending.append(output)
                 elif support == {netlist.register_name(inst)}:
                     pending.append(output)
-    frontier = [netlist.output_net(gate) for gate in region
+    frontier = [netlist.output_net(gate) for gate in sorted(region)
                 if any(load not in region for load, _ in netlist.loads[netlist.output_net(gate)])]
     space_value = [values[netlist.register_name(space_limit[bit])] for bit in range(19)]
     limit_value = [values[netlist.register_name(limit[bit])] for bit in range(19)]
@@ -740,7 +740,7 @@ def main():
         copy_gates |= netlist.fanin_gates(net) & region
     mapped = {}
     limit_true = {}
-    for gate in copy_gates:
+    for gate in sorted(copy_gates):
         mapped[netlist.output_net(gate)] = None
     ordered = []
     remaining = set(copy_gates)

@@ -47,7 +47,7 @@ What is not signed off, or open:
 
 - The base merger loop's winding and width paths from the re-sort's output register keep +55.6 and +37.8 ps at SS, under the 60 ps that the specification keeps for the loop. The changed lane's loop into `in_ready` keeps +7.5 ps, since the late change's select sits in it.
 - The top's `hclk` port budgets count from `u_ahb.hrdata[6]`, which the sign-off command's SDC helper picks and which arrives 27.7 ps after the `hclk` registers' mean at SS (15.4 ps at FF), since those registers' arrivals fall in two groups 80 ps apart. The top was signed off against that pin, and the hand-off constraints name it. Timed against the mean itself in the functional mode, the AHB-Lite inputs keep +2.6 ps of hold at FF (+12.4 ps against the pin) and every other AHB-Lite port check keeps more than 18 ps (Integration notes, Port timing); the shift mode was not timed so.
-- The changed lane's setup figure moves by 0.2 ps between release runs on the same inputs (+7.5, +7.7 and +7.5 ps in the three 1.1 runs): the ECO patch script wrote the same patch with the inputs of two OA33 gates in another order (the patch scripts of the second and third clones differ in those lines alone, from the same netlist). scripts/eco_patch.py walks Python sets of net names, whose order changes from one run to the next; that this is the cause was not checked with a fixed order, and making the order fixed changes the changed revision, so it waits for a later release.
+- The changed lane's setup figure moved by 0.2 ps between the 1.1 release runs on the same inputs (+7.5, +7.7 and +7.5 ps), because scripts/eco_patch.py walked a set of net names, whose order follows Python's hash seed, and so put the gap compare's two parts on the pins of two OA33 gates in either order. The script now walks every set in sorted order and writes the same patch under every seed tried, which gives +7.5 ps (`eco_patch_order`). The release 1.1 figures are those of its own runs, and the changed revision was not signed off again with the fixed script.
 - The SRAMs are the kit's fakeram views, typical only, so every figure that rests on their timing or power is an estimate (Integration notes, Known limits).
 - A capture at the functional clock (at-speed test) is not timed.
 
@@ -76,6 +76,7 @@ You need the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, Y
 | `make release` | `make signoff` with the release bars on every sign-off run |
 | `make handoff` | The hand-off views of both revisions and levels in build/handoff, after `make signoff`, with the constraints in plain SDC, each read back as an integrator reads it (Integration notes) |
 | `make lane-handoff-check`, `make handoff-faults` | The lane's hand-off constraints written from its own views and read back as an integrator reads them, and the read-back on the faulty inputs of tests/cases/handoff_sdc, each of which must fail |
+| `make eco-patch-repeat` | The ECO patch written again under four hash seeds on the base lane of the last `make lane-eco`, which fails if two patches differ |
 
 Make `build/` a link to a folder outside the checkout if you want results to outlive it. A stage runs again only when the content of its inputs changes.
 
