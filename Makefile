@@ -142,6 +142,7 @@ ECO_TOP_NETLIST = $(CURDIR)/$(ECO_TOP)/final/ebe_top.v
 eco-signoff:
 	$(MAKE) --no-print-directory lane-final lane-views top-final
 	$(MAKE) --no-print-directory lane-eco
+	$(MAKE) --no-print-directory eco-patch-repeat
 	$(MAKE) --no-print-directory lane-eco-views
 	$(MAKE) --no-print-directory top-eco-gds
 	$(MAKE) --no-print-directory top-eco-views

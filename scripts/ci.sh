@@ -48,6 +48,7 @@ step lane_route make lane-final lane-views NUM_CORES=6
 step lane_handoff make lane-handoff-check
 step lane_early make lane-early
 step lane_eco make lane-eco
+step lane_eco_repeat make eco-patch-repeat
 step lane_scan make lane-scan-shift NUM_CORES=4
 step lane_equivalence make lane-equivalence
 step reset_check make reset-check
@@ -63,7 +64,7 @@ wait "$grade_pid"
 passed=0
 failed=0
 echo
-for name in function_lane function_top eco_bench lane_route lane_handoff lane_early lane_eco lane_scan lane_equivalence reset_check top_place top_early top_route top_equivalence \
+for name in function_lane function_top eco_bench lane_route lane_handoff lane_early lane_eco lane_eco_repeat lane_scan lane_equivalence reset_check top_place top_early top_route top_equivalence \
             grade_designs grade_lane_route grade_lane_early grade_top_place grade_top_early grade_top_route; do
   status="build/ci/$name.status"
   if [ ! -f "$status" ]; then
