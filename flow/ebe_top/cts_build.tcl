@@ -194,10 +194,49 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Move hclk's ungated registers behind a driver of their own
+# The tree builder builds hclk and the nets behind its two clock gates
+# (u_ahb.u_rdata_gate, u_bridge.u_request_gate) as separate trees, which
+# left the ungated registers 80 ps ahead of the gated ones at SS. The
+# driver sits amid its registers at the west end, and its input is delayed
+# after the build (cts_repair.tcl) to close that gap.
+set hclk_net [[$block findBTerm hclk] getNet]
+set hclk_registers {}
+foreach iterm [$hclk_net getITerms] {
+  set master [[[$iterm getInst] getMaster] getName]
+  if {[regexp {^(SDF|DFF)} $master]} {
+    lappend hclk_registers $iterm
+  }
+}
+if {![llength $hclk_registers]} {
+  utl::error FLW 7135 "hclk drives no ungated register."
+}
+set sum_x 0
+set sum_y 0
+foreach iterm $hclk_registers {
+  lassign [[$iterm getInst] getLocation] x y
+  incr sum_x $x
+  incr sum_y $y
+}
+set x [expr {$sum_x / [llength $hclk_registers]}]
+set y [expr {$sum_y / [llength $hclk_registers]}]
+set hclk_driver [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] hclk_flops_driver]
+$hclk_driver setLocation [expr {[$core xMin] + ($x - [$core xMin]) / $site_width * $site_width}] \
+  [expr {[$core yMin] + ($y - [$core yMin]) / $row_height * $row_height}]
+$hclk_driver setPlacementStatus PLACED
+[$hclk_driver findITerm A] connect $hclk_net
+set hclk_flops_net [clock_net hclk_flops]
+[$hclk_driver findITerm Y] connect $hclk_flops_net
+foreach iterm $hclk_registers {
+  $iterm disconnect
+  $iterm connect $hclk_flops_net
+}
+utl::info FLW 7136 "Moved [llength $hclk_registers] ungated hclk registers onto hclk_flops_net."
+
 # Name the gated clock nets, so that the tree builder can be given them
 set gated_nets {}
 set gate_count 0
-set roots [concat $column_nets [list [[$block findBTerm hclk] getNet]]]
+set roots [concat $column_nets [list $hclk_net $hclk_flops_net]]
 foreach root $roots {
   foreach iterm [$root getITerms] {
     set inst [$iterm getInst]

@@ -9,11 +9,11 @@ set core [$block getCoreArea]
 set site_width [expr {round(0.054 * $dbu)}]
 set row_height [expr {round(0.27 * $dbu)}]
 
-# Arrival of a pin's rising clk edge, midway between early and late (ps)
+# Arrival of a pin's rising clk or hclk edge, midway between early and late (ps)
 proc rise_arrival {pin corner} {
   with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
-  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    utl::error FLW 7140 "No rising clk arrival at [get_full_name $pin]."
+  if {![regexp {\(h?clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    utl::error FLW 7140 "No rising clock arrival at [get_full_name $pin]."
   }
   return [expr {($early + $late) / 2}]
 }
@@ -249,7 +249,22 @@ for {set column 0} {$column < $columns} {incr column} {
   utl::info FLW 7145 [format "Column %d: %d delay buffers, registers %.1f ps (slow) and %.1f ps (fast) before the lanes' registers and the drift." \
     $column $count {*}$gaps]
 }
-set_dont_touch [get_cells {clk_column_driver_* clk_flops_driver_* clk_*_delay_*}]
+
+# Delay hclk's ungated registers to clock with its gated ones
+set flops [tree_registers [$block findNet hclk_flops_net]]
+set gated [lmap name [tree_registers [[$block findBTerm hclk] getNet]] { expr {$name in $flops ? [continue] : $name} }]
+set ::hclk_gated [sample $gated]
+set ::hclk_ungated [sample $flops]
+utl::info FLW 7147 "hclk has [llength $gated] gated and [llength $flops] ungated registers."
+proc hclk_gap {} {
+  lmap corner {slow fast} {
+    expr {[sample_mean $::hclk_gated $corner] - [sample_mean $::hclk_ungated $corner]}
+  }
+}
+lassign [close_gap hclk_gap hclk_flops_driver hclk_flops_delay] count gaps
+utl::info FLW 7148 [format "hclk: %d buffers delay the ungated registers, %.1f ps (slow) and %.1f ps (fast) behind the gated ones." \
+  $count {*}$gaps]
+set_dont_touch [get_cells {clk_column_driver_* clk_flops_driver_* clk_*_delay_* hclk_flops_*}]
 
 # Report each column's tap, registers and lanes at both corners
 foreach corner {slow fast} {
