@@ -69,6 +69,7 @@ help:
 	@echo "make STAGE LEVEL=ebe_lane|ebe_top   STAGE: synth floorplan place cts route final views early"
 	@echo "make equivalence LEVEL=...   the level's last netlist against its RTL"
 	@echo "make reset-check   four-state simulation of both levels' reset"
+	@echo "make top-hclk-ports  the AHB-Lite ports' slack against the hclk registers' mean; top-hclk-tree lists the tree"
 	@echo "make cycle-check-demo  one added bias stage must stop every lane run at a cycle mismatch"
 	@echo "GRADE=1600         any of these for the 1.6 GHz grade (levels ebe_lane_1600, ebe_top_1600)"
 	@echo "make grade-signoff the 1.6 GHz grade to GDS, then its whole sign-off runs and scripts"
@@ -648,4 +649,28 @@ signoff/ebe_top_bumps.toml: $(BUILD)/floorplan/floorplan.def scripts/top_bumps.t
 # Constraints and taps on the placed top
 early-placed: $(BUILD)/place/placed.def
 	$(call run_early_top,$<,$(EARLY_OUT_$(LEVEL)))
+
+# hclk on the routed top: every register's arrival and clock cells, by branch
+# (hclk-tree), and the AHB-Lite ports' slack in each mode with their budgets
+# counted from the registers' mean arrival at each corner (hclk-ports). Both
+# read the parasitics that the routed timing extracts.
+.PHONY: hclk-tree hclk-ports
+HCLK_INPUTS = LEFS='$(CHECK_LEFS)' LIBS_SS='$(TIMING_LIBS)' LIBS_FF='$(TIMING_LIBS_FF)' \
+  DEF_IN='$(BUILD)/final/$(LEVEL).def' SPEF='$(BUILD)/final/routed.spef'
+hclk-tree: $(BUILD)/final/timing.txt
+	@echo "hclk tree: func"
+	@$(HCLK_INPUTS) SDC='$(FUNC_SDC)' $(OPENROAD_EXE) -exit -no_init -no_splash -threads $(NUM_CORES) \
+	  scripts/hclk_tree.tcl > $(BUILD)/final/hclk_tree.log 2>&1 || { tail -5 $(BUILD)/final/hclk_tree.log; exit 1; }
+	@grep '^hclk_tree' $(BUILD)/final/hclk_tree.log | tee $(BUILD)/final/hclk_tree.txt
+
+hclk-ports: $(BUILD)/final/timing.txt
+	@rm -f $(BUILD)/final/hclk_ports.log
+	@for mode in func shift; do \
+	  echo "hclk ports: $$mode"; \
+	  $(HCLK_INPUTS) SDC="constraints/$(LEVEL)_$$mode.sdc" MODE=$$mode REPORT='$(BUILD)/final/hclk_ports.txt' \
+	  $(OPENROAD_EXE) -exit -no_init -no_splash -threads $(NUM_CORES) scripts/hclk_ports.tcl \
+	    >> $(BUILD)/final/hclk_ports.log 2>&1 \
+	    || { tail -5 $(BUILD)/final/hclk_ports.log; exit 1; }; \
+	done
+	@grep '^hclk_ports' $(BUILD)/final/hclk_ports.log | tee $(BUILD)/final/hclk_ports.txt
 endif
