@@ -232,7 +232,8 @@ pieces:
 	$(call run_views,$(ORFS_RESULTS)/6_final.odb,$(BUILD)/final/$(LEVEL).spef,$(PIECES_DIR)/views,$(PIECES_DIR)/work)
 	grep -c RECT $(PIECES_DIR)/views/$(LEVEL).lef
 
-# Hand-off views of both revisions at both levels: routed database (and its
+# Hand-off views of both revisions and of the 1.6 GHz grade (grade1600) at
+# both levels: routed database (and its
 # DEF), GDS, abstract, Liberty and SPEF at SS, TT and FF, netlist and the SDC
 # of each mode, each from the level's final layout and its whole sign-off
 # run, which must have passed. Run `make signoff` first. The changed top's
@@ -243,13 +244,15 @@ pieces:
 # reads it. The netlist is written from the level's database without the
 # cells that have no signal pin (fill, decap, tap), as the flow writes the
 # base revision's; the ECO stage's netlist of the changed lane keeps them.
-# HANDOFF_REVISIONS=base takes the base revision alone.
+# HANDOFF_REVISIONS=base takes the base revision alone. The grade's SDC is
+# written with its own settings.
 HANDOFF ?= build/handoff
 HANDOFF_WORK ?= build/handoff_work
-HANDOFF_REVISIONS ?= base changed
+HANDOFF_REVISIONS ?= base changed grade1600
 .PHONY: handoff handoff-views
 handoff:
 	$(MAKE) --no-print-directory top-views
+	$(if $(filter grade1600,$(HANDOFF_REVISIONS)),$(MAKE) --no-print-directory top-views GRADE=1600)
 	$(MAKE) --no-print-directory handoff-views
 
 # Sources of each revision's views
@@ -257,18 +260,33 @@ HANDOFF_BUILD_base_ebe_lane = build/ebe_lane
 HANDOFF_BUILD_base_ebe_top = build/ebe_top
 HANDOFF_BUILD_changed_ebe_lane = $(ECO_LANE)
 HANDOFF_BUILD_changed_ebe_top = $(ECO_TOP)
-HANDOFF_SIGNOFF_base = build/signoff
-HANDOFF_SIGNOFF_changed = $(ECO_TREE)/build/signoff
+HANDOFF_BUILD_grade1600_ebe_lane = build/ebe_lane_1600
+HANDOFF_BUILD_grade1600_ebe_top = build/ebe_top_1600
+HANDOFF_SIGNOFF_base_ebe_lane = build/signoff/ebe_lane
+HANDOFF_SIGNOFF_base_ebe_top = build/signoff/ebe_top
+HANDOFF_SIGNOFF_changed_ebe_lane = $(ECO_TREE)/build/signoff/ebe_lane
+HANDOFF_SIGNOFF_changed_ebe_top = $(ECO_TREE)/build/signoff/ebe_top
+HANDOFF_SIGNOFF_grade1600_ebe_lane = build/signoff/ebe_lane_1600
+HANDOFF_SIGNOFF_grade1600_ebe_top = build/signoff/ebe_top_1600
 HANDOFF_DATABASE_base_ebe_lane = build/ebe_lane/orfs/results/asap7/ebe_lane/base/6_final.odb
 HANDOFF_DATABASE_base_ebe_top = build/ebe_top/orfs/results/asap7/ebe_top/base/6_final.odb
 HANDOFF_DATABASE_changed_ebe_lane = $(ECO_RESULTS)/6_final.odb
 HANDOFF_DATABASE_changed_ebe_top = $(HANDOFF_DATABASE_base_ebe_top)
+HANDOFF_DATABASE_grade1600_ebe_lane = build/ebe_lane_1600/orfs/results/asap7/ebe_lane/base/6_final.odb
+HANDOFF_DATABASE_grade1600_ebe_top = build/ebe_top_1600/orfs/results/asap7/ebe_top/base/6_final.odb
+
+# Speed grade of each revision's constraints
+HANDOFF_GRADE_base = 1500
+HANDOFF_GRADE_changed = 1500
+HANDOFF_GRADE_grade1600 = 1600
 
 # Cells that each revision's netlists use: the changed lane's second gap sum is SLVT
 HANDOFF_FLAVOURS_base_ebe_lane = LVT
 HANDOFF_FLAVOURS_base_ebe_top = LVT
 HANDOFF_FLAVOURS_changed_ebe_lane = LVT SLVT
 HANDOFF_FLAVOURS_changed_ebe_top = LVT
+HANDOFF_FLAVOURS_grade1600_ebe_lane = LVT SLVT
+HANDOFF_FLAVOURS_grade1600_ebe_top = LVT SLVT
 
 # kit_libs: corner, flavours
 kit_libs = $(foreach flavour,$(2),$(foreach group,AO INVBUF OA SEQ SIMPLE,\
@@ -277,14 +295,14 @@ HANDOFF_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach flavour,L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) $(SRAM_LEFS)
 READBACK_STA ?= sta
 
-# run_handoff_sdc: level, build folder, sign-off run, lane views (top only), out folder
+# run_handoff_sdc: level, build folder, sign-off run, lane views (top only), out folder, grade
 # Both modes side by side, each in a session of its own.
 define run_handoff_sdc
 	rm -rf $(5) && mkdir -p $(5)
 	pids=""; \
 	for mode in func shift; do \
 	  DESIGN=$(1) MODE=$$mode SDC=constraints/$(1)_$$mode.sdc NETLIST=$(2)/final/$(1).v \
-	  GRADE_SETTINGS=$(CURDIR)/constraints/grades/$(1)_$(GRADE).mk \
+	  GRADE_SETTINGS=$(CURDIR)/constraints/grades/$(1)_$(or $(6),$(GRADE)).mk \
 	  SPEF_SS=$(3)/parasitics/SS.spef SPEF_FF=$(3)/parasitics/FF.spef \
 	  LEFS='$(HANDOFF_LEFS) $(if $(4),$(4)/ebe_lane.lef)' \
 	  LIBS_SS='$(call kit_libs,SS,LVT SLVT) $(SRAM_LIBS) $(if $(4),$(4)/ebe_lane_ss.lib)' \
@@ -312,20 +330,20 @@ endef
 define handoff_revision
 .PHONY: handoff-views-$(1)
 handoff-views-$(1):
-	$$(call run_handoff_sdc,ebe_lane,$$(HANDOFF_BUILD_$(1)_ebe_lane),$$(HANDOFF_SIGNOFF_$(1))/ebe_lane,,$$(HANDOFF_WORK)/$(1)/ebe_lane)
-	$$(call run_handoff_sdc,ebe_top,$$(HANDOFF_BUILD_$(1)_ebe_top),$$(HANDOFF_SIGNOFF_$(1))/ebe_top,$$(HANDOFF_BUILD_$(1)_ebe_lane)/abstract,$$(HANDOFF_WORK)/$(1)/ebe_top)
+	$$(call run_handoff_sdc,ebe_lane,$$(HANDOFF_BUILD_$(1)_ebe_lane),$$(HANDOFF_SIGNOFF_$(1)_ebe_lane),,$$(HANDOFF_WORK)/$(1)/ebe_lane,$$(HANDOFF_GRADE_$(1)))
+	$$(call run_handoff_sdc,ebe_top,$$(HANDOFF_BUILD_$(1)_ebe_top),$$(HANDOFF_SIGNOFF_$(1)_ebe_top),$$(HANDOFF_BUILD_$(1)_ebe_lane)/abstract,$$(HANDOFF_WORK)/$(1)/ebe_top,$$(HANDOFF_GRADE_$(1)))
 	$$(call run_handoff_netlist,ebe_lane,$$(HANDOFF_DATABASE_$(1)_ebe_lane),$$(HANDOFF_WORK)/$(1)/ebe_lane/netlist/ebe_lane.v)
 	$$(call run_handoff_netlist,ebe_top,$$(HANDOFF_DATABASE_$(1)_ebe_top),$$(HANDOFF_WORK)/$(1)/ebe_top/netlist/ebe_top.v)
 	$$(PYTHON) scripts/handoff.py --revision $(1) --level ebe_lane --build $$(HANDOFF_BUILD_$(1)_ebe_lane) \
-	  --signoff $$(HANDOFF_SIGNOFF_$(1))/ebe_lane --database $$(HANDOFF_DATABASE_$(1)_ebe_lane) \
+	  --signoff $$(HANDOFF_SIGNOFF_$(1)_ebe_lane) --database $$(HANDOFF_DATABASE_$(1)_ebe_lane) \
 	  --netlist $$(HANDOFF_WORK)/$(1)/ebe_lane/netlist/ebe_lane.v \
 	  --constraints $$(HANDOFF_WORK)/$(1)/ebe_lane --out $$(HANDOFF)/$(1)/ebe_lane
 	$$(PYTHON) scripts/handoff.py --revision $(1) --level ebe_top --build $$(HANDOFF_BUILD_$(1)_ebe_top) \
-	  --signoff $$(HANDOFF_SIGNOFF_$(1))/ebe_top --database $$(HANDOFF_DATABASE_$(1)_ebe_top) \
+	  --signoff $$(HANDOFF_SIGNOFF_$(1)_ebe_top) --database $$(HANDOFF_DATABASE_$(1)_ebe_top) \
 	  --netlist $$(HANDOFF_WORK)/$(1)/ebe_top/netlist/ebe_top.v \
 	  --constraints $$(HANDOFF_WORK)/$(1)/ebe_top --out $$(HANDOFF)/$(1)/ebe_top
 endef
-$(foreach revision,base changed,$(eval $(call handoff_revision,$(revision))))
+$(foreach revision,base changed grade1600,$(eval $(call handoff_revision,$(revision))))
 
 # Views of every revision, then every read-back, all of which must pass
 handoff-views: $(foreach revision,$(HANDOFF_REVISIONS),handoff-views-$(revision))
