@@ -22,9 +22,6 @@ export TOP_LANE_SLOW_INSERTION = $(LANE_ABSTRACT)/ebe_lane_ss_insertion.txt
 export TOP_LANE_FAST_INSERTION = $(LANE_ABSTRACT)/ebe_lane_ff_insertion.txt
 
 # Drift of each column against its lanes from the placement estimate to the
-# routed layout, at SS and FF in ps (cts_repair.tcl)
-# Routing moved the columns 7 to 10 ps at SS and 3 to 4 ps at FF. FF takes
-# 6, because the closing step adds a buffer only where both corners are
-# over 5 ps early, and with 4 a column 7 ps early at SS got none.
-export TOP_COLUMN_DRIFT_SLOW ?= 8
-export TOP_COLUMN_DRIFT_FAST ?= 6
+# routed layout, at SS and FF in ps (cts_repair.tcl), from the grade's
+# settings, which derive it from that grade's routed layouts
+export TOP_COLUMN_DRIFT_SLOW TOP_COLUMN_DRIFT_FAST
