@@ -98,8 +98,8 @@ release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
 
 base-signoff:
-	$(MAKE) --no-print-directory lane-final lane-views
-	$(MAKE) --no-print-directory top-final
+	$(MAKE) --no-print-directory lane-place lane-final lane-views
+	$(MAKE) --no-print-directory top-place top-final
 	@failed=""; \
 	for step in "$(SIGNOFF_EXE) run signoff/ebe_lane.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS)" \
 	            "$(SIGNOFF_EXE) run signoff/ebe_top.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS)" \
@@ -117,8 +117,8 @@ base-signoff:
 # whole sign-off run, then every project script for the grade. Its design
 # files must match the base levels' at the grade's period.
 grade-signoff:
-	$(MAKE) --no-print-directory lane-final lane-views GRADE=1600
-	$(MAKE) --no-print-directory top-final GRADE=1600
+	$(MAKE) --no-print-directory lane-place lane-final lane-views GRADE=1600
+	$(MAKE) --no-print-directory top-place top-final GRADE=1600
 	@failed=""; \
 	for step in "$(PYTHON) scripts/grade_designs.py --check" \
 	            "$(SIGNOFF_EXE) run signoff/ebe_lane_1600.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS)" \

@@ -22,3 +22,10 @@ set_input_delay {*}$core -min 0 [get_ports {rec_valid rec_data[*] cfg_req cfg_wr
 # Its window is narrow. The routed wires took about 6 ps of hold there, and
 # what is left goes to its setup.
 set_input_delay {*}$core -min -18 [get_ports span_ready]
+
+# Cap every net's fanout where the grade sets a limit
+# At 1.6 GHz repair built the scan enable's tree of larger buffers, with up
+# to 66 loads on a net, over the 64 that the scan target allows.
+if {[info exists ::grade(FLOW_MAX_FANOUT)]} {
+  set_max_fanout [grade FLOW_MAX_FANOUT] [current_design]
+}

@@ -14,3 +14,7 @@ SPINE_BUDGET_PS = 302.5
 # Threshold voltages that placement, the clock tree and repair may use:
 # SLVT joins where repair needs it, within 32% of the cells.
 GRADE_USE_VT = LVT SLVT
+
+# Largest fanout of a net in the flow's repair, which the scan enable's tree
+# must keep (64 loads a net)
+FLOW_MAX_FANOUT = 64
