@@ -23,18 +23,18 @@ ebe_lane_1600,bench_crossings_per_kcycle,924
 ebe_lane_1600,bench_cycles,14148
 ebe_lane_1600,bench_handoff_bound_per_kcycle,795
 ebe_lane_1600,bench_handoff_crossings_per_kcycle,759
-ebe_lane_1600,cell_area_um2,5528.63
+ebe_lane_1600,cell_area_um2,5511.84
 ebe_lane_1600,core_area_um2,13817.7
 ebe_lane_1600,die_area_um2,14360.9
 ebe_lane_1600,excepted_endpoints,0
 ebe_lane_1600,exceptions,1
-ebe_lane_1600,hold_slack_ns,0.00908
+ebe_lane_1600,hold_slack_ns,0.004868
 ebe_lane_1600,period_ns,0.625
-ebe_lane_1600,power_mw,68.499
-ebe_lane_1600,setup_slack_ns,0.002392
+ebe_lane_1600,power_mw,68.5623
+ebe_lane_1600,setup_slack_ns,0.0109
 ebe_lane_1600,synth_cells,30081
 ebe_lane_1600,timed_endpoints,39759
-ebe_lane_1600,wire_length_um,188413
+ebe_lane_1600,wire_length_um,189154
 ebe_top,bench_alternating_ceiling_per_kcycle,507
 ebe_top,bench_alternating_crossings_per_kcycle,375
 ebe_top,bench_crossings_per_kcycle,908
