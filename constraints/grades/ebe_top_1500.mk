@@ -17,3 +17,7 @@ GRADE_USE_VT = LVT
 # 5 ps early, and with 4 a column 7 ps early at SS got none.
 TOP_COLUMN_DRIFT_SLOW = 8
 TOP_COLUMN_DRIFT_FAST = 6
+
+# Budget of scan_en in the top's timing views (ps), which the views take
+# with the enable left free, as the lane's spine-facing inputs
+SPINE_BUDGET_PS = 323

@@ -20,3 +20,7 @@ GRADE_USE_VT = LVT SLVT
 # (runs: grade_1600).
 TOP_COLUMN_DRIFT_SLOW = 8
 TOP_COLUMN_DRIFT_FAST = 6
+
+# Budget of scan_en in the top's timing views (ps), which the views take
+# with the enable left free, as the lane's spine-facing inputs
+SPINE_BUDGET_PS = 302.5
