@@ -279,6 +279,7 @@ HANDOFF_DATABASE_grade1600_ebe_top = build/ebe_top_1600/orfs/results/asap7/ebe_t
 HANDOFF_GRADE_base = 1500
 HANDOFF_GRADE_changed = 1500
 HANDOFF_GRADE_grade1600 = 1600
+HANDOFF_TAG_grade1600 = _1600
 
 # Cells that each revision's netlists use: the changed lane's second gap sum is SLVT
 HANDOFF_FLAVOURS_base_ebe_lane = LVT
@@ -337,11 +338,13 @@ handoff-views-$(1):
 	$$(PYTHON) scripts/handoff.py --revision $(1) --level ebe_lane --build $$(HANDOFF_BUILD_$(1)_ebe_lane) \
 	  --signoff $$(HANDOFF_SIGNOFF_$(1)_ebe_lane) --database $$(HANDOFF_DATABASE_$(1)_ebe_lane) \
 	  --netlist $$(HANDOFF_WORK)/$(1)/ebe_lane/netlist/ebe_lane.v \
-	  --constraints $$(HANDOFF_WORK)/$(1)/ebe_lane --out $$(HANDOFF)/$(1)/ebe_lane
+	  --constraints $$(HANDOFF_WORK)/$(1)/ebe_lane --out $$(HANDOFF)/$(1)/ebe_lane \
+	  --signoff-name ebe_lane$$(HANDOFF_TAG_$(1))
 	$$(PYTHON) scripts/handoff.py --revision $(1) --level ebe_top --build $$(HANDOFF_BUILD_$(1)_ebe_top) \
 	  --signoff $$(HANDOFF_SIGNOFF_$(1)_ebe_top) --database $$(HANDOFF_DATABASE_$(1)_ebe_top) \
 	  --netlist $$(HANDOFF_WORK)/$(1)/ebe_top/netlist/ebe_top.v \
-	  --constraints $$(HANDOFF_WORK)/$(1)/ebe_top --out $$(HANDOFF)/$(1)/ebe_top
+	  --constraints $$(HANDOFF_WORK)/$(1)/ebe_top --out $$(HANDOFF)/$(1)/ebe_top \
+	  --signoff-name ebe_top$$(HANDOFF_TAG_$(1))
 endef
 $(foreach revision,base changed grade1600,$(eval $(call handoff_revision,$(revision))))
 

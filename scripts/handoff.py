@@ -28,6 +28,7 @@ def main():
     parser.add_argument("--constraints", type=pathlib.Path, required=True,
                         help="folder with the level's generated LEVEL_MODE.sdc")
     parser.add_argument("--out", type=pathlib.Path, required=True)
+    parser.add_argument("--signoff-name", help="the sign-off run's level name, if not LEVEL (a speed grade's)")
     args = parser.parse_args()
     level = args.level
 
@@ -61,8 +62,9 @@ def main():
 
     # Refuse a hand-off from a run that did not sign the level off
     report = json.loads(views["signoff_report.json"].read_text())
-    if report.get("verdict") != "PASS" or report.get("name") != level:
-        print(f"handoff: FAIL, {views['signoff_report.json']} is {report.get('name')} {report.get('verdict')}, not {level} PASS",
+    signed = args.signoff_name or level
+    if report.get("verdict") != "PASS" or report.get("name") != signed:
+        print(f"handoff: FAIL, {views['signoff_report.json']} is {report.get('name')} {report.get('verdict')}, not {signed} PASS",
               flush=True)
         sys.exit(1)
 
