@@ -6,7 +6,7 @@ Fellah-EBE comes to you as one hardened block, ``ebe_top``, which contains ``LAN
 What you receive
 ----------------
 
-Every view is built by the Makefile from a checkout of the repository. ``make signoff`` builds both revisions of both levels and signs each of them off with a whole sign-off run, and ``make handoff`` then copies the views into ``build/handoff/REVISION/LEVEL``, with ``REVISION`` ``base`` or ``changed``. Each folder holds a manifest of the views' checksums and sources and the report of the sign-off run that passed them. ``make handoff`` refuses a level whose whole sign-off run did not end SIGNOFF PASS, or whose view is missing or empty. The delivered netlist is written from the level's database without the cells that have no signal pin (fill, decap and tap cells), so that it reads with the Liberty views alone; the changed lane's own netlist from the ECO stage keeps them. ``make handoff`` then reads each level's constraints back in a plain timer session with the delivered netlist, Liberty and parasitics (Lane port budgets, below). The release run of record (``release_1_1``) names the run behind each folder.
+Every view is built by the Makefile from a checkout of the repository. ``make signoff`` builds both revisions of both levels and signs each of them off with a whole sign-off run, and ``make handoff`` then copies the views into ``build/handoff/REVISION/LEVEL``, with ``REVISION`` ``base``, ``changed`` or ``grade1600`` (The 1.6 GHz grade, below). Each folder holds a manifest of the views' checksums and sources and the report of the sign-off run that passed them. ``make handoff`` refuses a level whose whole sign-off run did not end SIGNOFF PASS, or whose view is missing or empty. The delivered netlist is written from the level's database without the cells that have no signal pin (fill, decap and tap cells), so that it reads with the Liberty views alone; the changed lane's own netlist from the ECO stage keeps them. ``make handoff`` then reads each level's constraints back in a plain timer session with the delivered netlist, Liberty and parasitics (Lane port budgets, below). The release run of record (``release_1_1``) names the run behind each folder.
 
 .. list-table::
    :header-rows: 1
@@ -72,7 +72,7 @@ You can reset either domain alone, at any time, also in mid-traffic. A core rese
 Port timing
 -----------
 
-Port delays count from the mean clock arrival at the block's registers, which the hand-off constraints write out as one register's clock pin (for ``hclk`` a register 27.7 ps after the mean at SS, below). Each input is taken as driven by ``BUFx4_ASAP7_75t_L``, and each output as loaded with 5 fF. Minimum delays are 0, so inputs may change from the mean clock arrival on, and outputs hold until then.
+Port delays count from the mean clock arrival at the block's registers, which the hand-off constraints write out as one register's clock pin (below). Each input is taken as driven by ``BUFx4_ASAP7_75t_L``, and each output as loaded with 5 fF. Minimum delays are 0, so inputs may change from the mean clock arrival on, and outputs hold until then.
 
 .. list-table::
    :header-rows: 1
@@ -120,7 +120,7 @@ Port delays count from the mean clock arrival at the block's registers, which th
 
 The north row holds lanes 0 to ⌈L/2⌉-1 and the south row the rest, so each head's fill unit sits on the die edge above or below its own lane.
 
-The hand-off's ``ebe_top_func.sdc`` and ``ebe_top_shift.sdc`` give each budget as ``-clock CLOCK -reference_pin`` on one register's clock pin, which the sign-off command's SDC helper picks and against which the top was signed off. In the 1.1 release run (``release_1_1``, ``make handoff``), the ``clk`` budgets count from ``g_fifo[5].u_fifo.entry[107]``, 515.0 ps at SS and 329.5 ps at FF, within 0.04 ps of the mean arrival at the top's ``clk`` registers. The ``hclk`` budgets count from ``u_ahb.hrdata[6]``, at 121.7 ps (SS) and 68.3 ps (FF), which is 27.7 ps and 15.4 ps after the mean arrival at the ``hclk`` registers (94.1 ps and 52.9 ps). A reader who counts the ``hclk`` budgets from that mean sees the AHB-Lite inputs arrive earlier (more setup slack, less hold slack) and the outputs required earlier. The ``hclk`` registers' arrivals fall in two groups (52 registers near 45 ps and 79 near 125 ps at SS), so no register lies near their mean. Timed against the mean itself (the base top's delivered ``ebe_top_func.sdc`` with each ``hclk`` budget moved from the pin to the mean, read in a plain timer session with the delivered netlist, Liberty and parasitics of the second 1.1 release run), the AHB-Lite ports keep input hold of +18.1 ps at SS and +2.6 ps at FF (into ``u_bridge.request_wdata[0]``, +12.4 ps against the pin), input setup of +312.6 ps, output setup of +462.3 ps and output hold of +47.3 ps. Only the functional mode was timed so.
+The hand-off's ``ebe_top_func.sdc`` and ``ebe_top_shift.sdc`` give each budget as ``-clock CLOCK -reference_pin`` on one register's clock pin, which the sign-off command's SDC helper picks and against which the top was signed off. In the 1.1 release run (``release_1_1``, ``make handoff``), the ``clk`` budgets count from ``g_fifo[5].u_fifo.entry[107]``, 515.0 ps at SS and 329.5 ps at FF, within 0.04 ps of the mean arrival at the top's ``clk`` registers. The ``hclk`` budgets of release 1.1 count from ``u_ahb.hrdata[6]``, 27.7 ps (SS) and 15.4 ps (FF) after the mean arrival at the ``hclk`` registers, because those registers' arrivals fell in two groups 80 ps apart. The top's ``hclk`` tree has since been balanced (``top_hclk_tree``). On the 1.5 GHz top built from this revision the 131 ``hclk`` registers arrive within 5.4 ps of each other at SS and 4.7 ps at FF, and the register that the SDC helper picks, ``u_bridge.u_status_sync.meta``, lies 0.3 ps before the mean at SS and 1.0 ps after it at FF. Timed against the mean itself in both modes (``make top-hclk-ports``), the AHB-Lite ports keep input hold of +38.1 ps at SS and +14.4 ps at FF, input setup of +347.8 ps, output setup of +495.5 ps and output hold of +38.1 ps, where release 1.1 kept +2.5 ps of input hold at FF. The hand-off constraints of release 1.2 will name the reference registers of its release run.
 
 Lane port budgets
 ~~~~~~~~~~~~~~~~~
@@ -262,6 +262,20 @@ The changed revision adds ``MIN_SPACE_SOLDER`` at word 0x103 of every lane windo
 Software that wants the base behaviour writes ``MIN_SPACE_SOLDER`` with the same value as ``MIN_SPACE``. With both equal, the changed revision gives the base revision's spans in every cycle (run record ``eco_tests``). Write both rule registers between frames, as every rule register: lines in flight may use either value.
 
 The change is an ECO on the routed base lane: 150 cells added and none moved, with the clock tree, pins, pin order and outline of the base lane kept. The second gap sum is built of SLVT cells. The top is the same in both revisions; only its lane views, its GDS and its timing views change.
+
+The 1.6 GHz grade
+-----------------
+
+The 1.6 GHz grade is the base revision built again for a ``clk`` of 625 ps, for a head that writes 25.6 Gpixel/s. Its levels are ``ebe_lane_1600`` and ``ebe_top_1600``. Outline, floorplan, pins and pin order, SRAM placement, power grid, clock structure, registers and behaviour are those of the base revision, so you place it exactly as the 1.5 GHz block, and the same bench passes at both periods. ``make handoff`` writes its views into ``build/handoff/grade1600/LEVEL``, with constraints written from the grade's settings.
+
+What differs for you:
+
+* ``clk`` in the ``func`` mode has a period of 625 ps. The top's port budgets are the same in picoseconds (300 ps in, 265 ps out, 560 ps on AHB-Lite), so the room inside each port is smaller (Specification, Speed grade 1.6 GHz).
+* The lane's spine-facing budgets are 302.5 ps each way, against 323 ps at 1.5 GHz. The span ports keep 380 ps in and 305 ps out.
+* Both levels contain SLVT cells (5.2% of the lane's cells and 6.0% of the top's own cells in this revision's build), so you read the kit's SLVT Liberty files beside the LVT ones.
+* Each level draws more power, and the drop analysis takes the SRAMs at 4.267 and 2.667 mW, their 1.5 GHz figures scaled with the clock.
+
+The grade carries no late change. The run record ``grade_1600`` gives its figures.
 
 Known limits
 ------------

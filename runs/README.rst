@@ -650,3 +650,39 @@ overflow of a few trial global routes of the placed top.
      -
      -
      - 150 cells added, 5 removed, 19 changed in place
+   * - ``top_hclk_tree``, balanced ``hclk`` tree, the flow's routed timing
+     - top
+     - routed
+     - +23.0
+     - 0
+     - +3.3 at FF
+     - 0
+     - 0
+     - 47,032 cells; ``hclk`` registers within 5.4 ps at SS
+   * - ``grade_1600``, 1.5 GHz layouts timed at 625 ps
+     - lane, top
+     - routed
+     - -31.6 (lane, ``span_ready``), -21.9 (top, ``span_ready``)
+     -
+     -
+     -
+     -
+     - 155 lane and 62 top endpoints under 0 ps
+   * - ``grade_1600``, whole sign-off run at 625 ps, fanout capped at 64
+     - lane
+     - routed, sign-off PASS (28 checks)
+     - +10.9
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 33,967 cells, 5.2% SLVT, drop 0.20%
+   * - ``grade_1600``, whole sign-off run at 625 ps
+     - top
+     - routed, sign-off PASS (29 checks)
+     - +24.2
+     - 0
+     - +3.7 at FF
+     - 0 (1 to 7 tracks in four earlier attempts)
+     - 0
+     - 50,143 cells, 6.0% SLVT, drop 1.06%
