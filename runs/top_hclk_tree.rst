@@ -99,3 +99,13 @@ The whole top's routed timing (the flow's own report):
      - +456.3 ps
 
 Global routing ends with no overflow and detailed routing with no violation. The hold at FF fell on a ``clk`` path, ``span_ready[6]`` into ``u_lane[6]``, whose lane pin now clocks 6.6 ps later. The ``clk`` trunk's cells and wires are within about 1 um of where they were, so the change comes from the routes around them. About 5 ps of spread remains between the two gated groups (``hrdata`` at 119.1 ps and the bridge's request words at 123.9 ps at SS).
+
+A whole sign-off run of the mended 1.5 GHz top (``signoff run signoff/ebe_top.toml``, without the release bars, on the 1.5 GHz lane's whole sign-off run of this revision, which also passed) and the scripts that read it::
+
+    SIGNOFF PASS ebe_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ebe_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    figures (top): power_mw=526.25 setup_slack_ns=0.022983 hold_slack_ns=0.003321
+    flat_timing: func SS setup all worst +23.6 ps, func FF hold all worst +5.5 ps, pass
+    columns against their lanes: 0.0 to +4.0 ps at SS, -1.1 to +3.4 ps at FF
+    ir_split: VDD 0.188% + 0.995% = 1.183%, VSS 0.191% + 0.962% = 1.153%, pass
+

@@ -23,7 +23,7 @@ Release 1.1 is declared at commit 2934e8f (record `release_1_1`). `make release 
 | The re-sort's formal proof takes the kit's SRAM model from `FLOW_HOME` | It named the kit's install folder | |
 | Synthesis fails where a constraint did not run | The synthesis tool only warns on a failed constraint and goes on without it | |
 
-The 1.5 GHz lane's layout is unchanged by these (its DEF is the same byte for byte). The 1.5 GHz top's tree, and with it its layout, changed with the `hclk` mend: the flow's own routed timing reads +23.0 ps of setup at SS and +3.3 ps of hold at FF (+19.8 and +7.5 ps before), with no global-route overflow. Its sign-off figures below are still those of release 1.1 until the 1.2 release run renews them.
+The 1.5 GHz lane's layout is unchanged by these (its DEF is the same byte for byte). The 1.5 GHz top's tree, and with it its layout, changed with the `hclk` mend. A whole sign-off run of the mended top without the release bars passed (SIGNOFF PASS, 30 checks: +23.0 ps of setup at SS, +3.3 ps of hold at FF, 526.3 mW), and flat timing and the drop split passed on it (+23.6 and +5.5 ps flat, columns 0.0 to +4.0 ps from their lanes at SS, drop 1.18% and 1.15%) (`top_hclk_tree`). The table below keeps the release 1.1 figures of both 1.5 GHz revisions until the 1.2 release run renews them.
 
 ### Changes in release 1.1 (since release 1.0)
 
@@ -61,10 +61,10 @@ The RTL of both revisions, the lane's layout and the lane ECO are those of relea
 
 What is not signed off, or open:
 
-- Release 1.2 has no release run yet. The 1.6 GHz grade passed whole sign-off runs without the release bars at both levels (`grade_1600`), and the 1.5 GHz top with the balanced `hclk` tree passed only the flow's own routed checks and the runs named in `top_hclk_tree`; the changed revision has not been signed off on the mended top. The 1.2 release run is to sign off all six levels with the release bars.
+- Release 1.2 has no release run yet, so no level of it is signed off with the release bars. The 1.6 GHz grade passed whole sign-off runs without them at both levels (`grade_1600`), and so did the 1.5 GHz lane and the mended 1.5 GHz top (`top_hclk_tree`). The 1.2 release run is to sign off all six levels with the release bars from one clean clone.
 - The base merger loop's winding and width paths from the re-sort's output register keep +55.6 and +37.8 ps at SS, under the 60 ps that the specification keeps for the loop. The changed lane's loop into `in_ready` keeps +7.5 ps, since the late change's select sits in it. The 1.6 GHz grade carries no late change, and its loop is reported (+97.5 ps register to register), not held to the reserve.
 - The top's global route has little room at both grades: the lane FIFOs of columns 1 and 2 are the spine's tightest M2, and small changes to the top move a track or two of overflow between them (`grade_1600`, `top_overflow`). The layouts of this revision end with none.
-- The 1.5 GHz top's hold at FF fell from +7.5 to +3.3 ps in the flow's routed timing with the `hclk` mend, on `span_ready[6]` into lane 6, whose pin now clocks 6.6 ps later (`top_hclk_tree`). The 1.2 release run's sign-off and flat timing will give the figure.
+- The 1.5 GHz top's hold at FF fell from +7.5 to +3.3 ps with the `hclk` mend, on `span_ready[6]` into lane 6, whose pin now clocks 6.6 ps later (`top_hclk_tree`); flat timing reads +5.5 ps there. It passes, with less margin than before.
 - The SRAMs are the kit's fakeram views, typical only, so every figure that rests on their timing or power is an estimate (Integration notes, Known limits).
 - A capture at the functional clock (at-speed test) is not timed.
 
