@@ -109,3 +109,15 @@ A whole sign-off run of the mended 1.5 GHz top (``signoff run signoff/ebe_top.to
     columns against their lanes: 0.0 to +4.0 ps at SS, -1.1 to +3.4 ps at FF
     ir_split: VDD 0.188% + 0.995% = 1.183%, VSS 0.191% + 0.962% = 1.153%, pass
 
+The changed revision on the mended top (``make eco-signoff``, without the release bars): the lane ECO wrote the same patch as before under four hash seeds and timed the changed lane at +7.5 ps, and both levels passed::
+
+    SIGNOFF PASS ebe_lane: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ebe_top: 30 passed; not applicable: lock, antenna, rebuilt, faults
+    figures (changed top): power_mw=527.2 setup_slack_ns=0.024443 hold_slack_ns=0.002787
+    ir_split: VDD 1.184%, VSS 1.153%, pass
+    flat_timing: func SS setup all worst +7.5 ps (the changed lane's merger loop), func FF hold all worst +5.9 ps, pass
+    scan_shift: changed lane and top PASS; equivalence: ebe_lane PASS in 39 s, ebe_top PASS in 26 s; reset check PASS
+    signoff: changed revision, every step passed
+
+The changed top's hold at FF (+2.8 ps) is the least of all levels in these runs; its path was not read.
+

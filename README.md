@@ -61,7 +61,7 @@ The RTL of both revisions, the lane's layout and the lane ECO are those of relea
 
 What is not signed off, or open:
 
-- Release 1.2 has no release run yet, so no level of it is signed off with the release bars. The 1.6 GHz grade passed whole sign-off runs without them at both levels (`grade_1600`), and so did the 1.5 GHz lane and the mended 1.5 GHz top (`top_hclk_tree`). The 1.2 release run is to sign off all six levels with the release bars from one clean clone.
+- Release 1.2 has no release run yet, so no level of it is signed off with the release bars. The 1.6 GHz grade passed whole sign-off runs without them at both levels (`grade_1600`), and so did both 1.5 GHz revisions on the mended top: the base lane and top, and the changed lane and top (+7.5 ps and +24.4 ps of setup, +8.5 ps and +2.8 ps of hold at FF, flat +7.5 and +5.9 ps) (`top_hclk_tree`). The 1.2 release run is to sign off all six levels with the release bars from one clean clone.
 - The base merger loop's winding and width paths from the re-sort's output register keep +55.6 and +37.8 ps at SS, under the 60 ps that the specification keeps for the loop. The changed lane's loop into `in_ready` keeps +7.5 ps, since the late change's select sits in it. The 1.6 GHz grade carries no late change, and its loop is reported (+97.5 ps register to register), not held to the reserve.
 - The top's global route has little room at both grades: the lane FIFOs of columns 1 and 2 are the spine's tightest M2, and small changes to the top move a track or two of overflow between them (`grade_1600`, `top_overflow`). The layouts of this revision end with none.
 - The 1.5 GHz top's hold at FF fell from +7.5 to +3.3 ps with the `hclk` mend, on `span_ready[6]` into lane 6, whose pin now clocks 6.6 ps later (`top_hclk_tree`); flat timing reads +5.5 ps there. It passes, with less margin than before.
