@@ -120,7 +120,7 @@ Port delays count from the mean clock arrival at the block's registers, which th
 
 The north row holds lanes 0 to ⌈L/2⌉-1 and the south row the rest, so each head's fill unit sits on the die edge above or below its own lane.
 
-The hand-off's ``ebe_top_func.sdc`` and ``ebe_top_shift.sdc`` give each budget as ``-clock CLOCK -reference_pin`` on one register's clock pin, which the sign-off command's SDC helper picks and against which the top was signed off. In the 1.1 release run (``release_1_1``, ``make handoff``), the ``clk`` budgets count from ``g_fifo[5].u_fifo.entry[107]``, 515.0 ps at SS and 329.5 ps at FF, within 0.04 ps of the mean arrival at the top's ``clk`` registers. The ``hclk`` budgets of release 1.1 count from ``u_ahb.hrdata[6]``, 27.7 ps (SS) and 15.4 ps (FF) after the mean arrival at the ``hclk`` registers, because those registers' arrivals fell in two groups 80 ps apart. The top's ``hclk`` tree has since been balanced (``top_hclk_tree``). On the 1.5 GHz top built from this revision the 131 ``hclk`` registers arrive within 5.4 ps of each other at SS and 4.7 ps at FF, and the register that the SDC helper picks, ``u_bridge.u_status_sync.meta``, lies 0.3 ps before the mean at SS and 1.0 ps after it at FF. Timed against the mean itself in both modes (``make top-hclk-ports``), the AHB-Lite ports keep input hold of +38.1 ps at SS and +14.4 ps at FF, input setup of +347.8 ps, output setup of +495.5 ps and output hold of +38.1 ps, where release 1.1 kept +2.5 ps of input hold at FF. The hand-off constraints of release 1.2 will name the reference registers of its release run.
+The hand-off's ``ebe_top_func.sdc`` and ``ebe_top_shift.sdc`` give each budget as ``-clock CLOCK -reference_pin`` on one register's clock pin, which the sign-off command's SDC helper picks and against which the top was signed off. In the 1.1 release run (``release_1_1``, ``make handoff``), the ``clk`` budgets count from ``g_fifo[5].u_fifo.entry[107]``, 515.0 ps at SS and 329.5 ps at FF, within 0.04 ps of the mean arrival at the top's ``clk`` registers. The ``hclk`` budgets of release 1.1 count from ``u_ahb.hrdata[6]``, 27.7 ps (SS) and 15.4 ps (FF) after the mean arrival at the ``hclk`` registers, because those registers' arrivals fell in two groups 80 ps apart. The top's ``hclk`` tree has since been balanced (``top_hclk_tree``). On the 1.5 GHz top built from this revision the 131 ``hclk`` registers arrive within 5.4 ps of each other at SS and 4.7 ps at FF, and the register that the SDC helper picks, ``u_bridge.u_status_sync.meta``, lies 0.3 ps before the mean at SS and 1.0 ps after it at FF. Timed against the mean itself in both modes (``make top-hclk-ports``), the AHB-Lite ports keep input hold of +38.1 ps at SS and +14.4 ps at FF, input setup of +347.8 ps, output setup of +495.5 ps and output hold of +38.1 ps, where release 1.1 kept +2.5 ps of input hold at FF. In the 1.2 release run (``release_1_2``, ``make handoff``) the hand-off constraints of both 1.5 GHz revisions name ``g_fifo[6].u_fifo.entry[795]`` for ``clk`` (518.2 ps at SS against a mean of 518.1 ps) and ``u_bridge.u_status_sync.meta`` for ``hclk`` (121.7 ps against 122.0 ps at SS, 69.9 against 68.9 ps at FF), and those of the 1.6 GHz top ``g_fifo[3].u_fifo.entry[350]`` and ``u_ahb.u_sticky_sync.q[7]`` (103.3 ps against 103.7 ps at SS). Each file names its reference registers and their arrivals in its header.
 
 Lane port budgets
 ~~~~~~~~~~~~~~~~~

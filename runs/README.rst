@@ -686,3 +686,66 @@ overflow of a few trial global routes of the placed top.
      - 0 (1 to 7 tracks in four earlier attempts)
      - 0
      - 50,143 cells, 6.0% SLVT, drop 1.06%
+   * - ``release_1_2``, base revision, whole sign-off run with the release bars
+     - lane
+     - routed, sign-off PASS (29 checks)
+     - +10.1
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 33,725 cells, die 14,361 um2, drop 0.19%
+   * - ``release_1_2``, base revision, whole sign-off run with the release bars
+     - top
+     - routed, sign-off PASS (30 checks)
+     - +23.0
+     - 0
+     - +3.3 at FF
+     - 0
+     - 0
+     - 47,032 cells, die 144,768 um2, drop 1.00%
+   * - ``release_1_2``, changed revision, whole sign-off run with the release bars
+     - lane
+     - routed ECO, sign-off PASS (29 checks)
+     - +7.5
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 33,870 cells, 150 changed, drop 0.19%
+   * - ``release_1_2``, changed revision, whole sign-off run with the release bars
+     - top
+     - routed, sign-off PASS (30 checks)
+     - +24.4
+     - 0
+     - +2.8 at FF
+     - 0
+     - 0
+     - 47,032 cells, die 144,768 um2, drop 1.00%
+   * - ``release_1_2``, 1.6 GHz grade, whole sign-off run with the release bars
+     - lane
+     - routed, sign-off PASS (29 checks)
+     - +10.9
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 33,967 cells, 5.2% SLVT, drop 0.20%
+   * - ``release_1_2``, 1.6 GHz grade, whole sign-off run with the release bars
+     - top
+     - routed, sign-off PASS (30 checks)
+     - +24.2
+     - 0
+     - +3.7 at FF
+     - 0
+     - 0
+     - 50,143 cells, 6.0% SLVT, drop 1.06%
+   * - ``release_1_2``, ``make handoff``, read-back of every delivered SDC
+     - lane, top
+     - PASS, every level of both revisions and the grade
+     - +7.5 (changed lane), +22.9 (base top)
+     - 0
+     - +2.8 at FF (changed top)
+     -
+     -
+     - 1.5 GHz levels within 0.2 ps of sign-off, the grade's within 0.8 ps

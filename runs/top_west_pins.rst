@@ -1,5 +1,5 @@
 Top: west pins and the congestion at the west end
-================================================
+=================================================
 
 About 316 ports enter the top at its west edge (clocks, resets, records,
 line strobes, AHB-Lite and scan). A trial global route of the placed top

@@ -8,22 +8,22 @@ The routed lane, 168.3 um wide: the seven SRAMs (outlined in red) along the nort
 
 ## Release status
 
-Release 1.2 is in preparation. It adds the 1.6 GHz grade and the mends listed below to the two 1.5 GHz revisions of release 1.1. Its release run, `make release` and `make handoff` from one clean clone, has not been made yet, so no level of 1.2 is signed off with the release bars. What was run so far is in the record `grade_1600` and in the tables below: whole sign-off runs of both grade levels without the release bars, both SIGNOFF PASS, and the grade's project scripts.
+Release 1.2 is declared at commit 900bf32 (record `release_1_2`). `make release NUM_CORES=14` and then `make handoff NUM_CORES=14` from one clean clone of that commit, with the locked limits beside it, gave SIGNOFF PASS with the release bars at `ebe_lane` and `ebe_top` of the base revision, at both levels of the changed revision, and at `ebe_lane_1600` and `ebe_top_1600` of the 1.6 GHz grade; every project script passed for each, and every delivered constraints file read back clean (05:37 to 08:44 UTC on 2026-12-24). Nothing failed and nothing was run twice. The commits after 900bf32 change only this file and runs/. The figures below come from that run unless a row names another record.
 
-Release 1.1 is declared at commit 2934e8f (record `release_1_1`). `make release NUM_CORES=14` and then `make handoff` from a clean clone of that commit gave SIGNOFF PASS with the release bars at both levels of both revisions, every project script passed, and every delivered constraints file read back clean (20:37 to 22:47 UTC on 2026-12-23). Two earlier release runs of 1.1 did not pass: the first failed both tops' `crossings` check on the shift mode's reset crossing, and the second passed `make release` but its `make handoff` failed the changed lane's read-back on the fill cells in its netlist; each fix is recorded with its run. The release before it, 1.0, is at 51c87b6 (record `release_1_0`). To rebuild a release, check out its commit and run `make release`, then `make handoff` (the tools are listed below).
+Earlier releases: 1.1 at 2934e8f (record `release_1_1`) and 1.0 at 51c87b6 (record `release_1_0`). To rebuild a release, clone the repository, check out its commit, make `build/` empty (or a link to an empty folder), and run `make release NUM_CORES=14`, then `make handoff NUM_CORES=14`; the locked limits must be where `signoff run` looks for them. For release 1.1 that is `git checkout 2934e8f`, for release 1.0 `git checkout 51c87b6`; each commit's README names the tools and the records of its own release. Release 1.0's hand-off writes no plain SDC and reads nothing back (added in 1.1), and neither older release builds the 1.6 GHz grade. These older releases were not rebuilt in this release's run.
 
-### Changes since release 1.1 (for release 1.2)
+### Changes in release 1.2 (since release 1.1)
 
 | Change | Reason | Record |
 |---|---|---|
 | The 1.6 GHz grade: levels `ebe_lane_1600` and `ebe_top_1600` with their locked limits, built by `make GRADE=1600` from the same RTL, flow and constraints, with what differs by grade in one settings file for each level and grade (constraints/grades). SLVT comes in through repair, and the grade's lane flow caps every net at 64 loads | A head at 25.6 Gpixel/s needs `clk` at 1.6 GHz | `grade_1600`, Specification (Speed grade 1.6 GHz) |
 | The ECO patch script walks the gap compare's gates in a fixed order; `make eco-patch-repeat` writes the patch under four hash seeds and fails if two differ (in CI and in the changed revision's sign-off) | Two 1.1 release runs wrote the same patch with the inputs of two OA33 gates in another order, and timed the changed lane at +7.5 and +7.7 ps | `eco_patch_order` |
 | The top's ungated `hclk` registers hang on a driver of their own, delayed after the tree to the gated ones; `make top-hclk-ports` times the AHB-Lite ports against the `hclk` registers' mean in both modes | The `hclk` registers arrived in two groups 80 ps apart, so the port budgets' reference register lay 27.7 ps after their mean and the AHB-Lite inputs kept +2.5 ps of hold at FF against it | `top_hclk_tree` |
-| The top's picture is drawn again from the present layouts of both grades | runs/top_route.png showed the first full pass's top, from before the spine's strap bands and regions | below |
+| The top's picture is drawn again from the release layouts of both grades, and the grade's lane is drawn too | runs/top_route.png showed the first full pass's top, from before the spine's strap bands and regions | below |
 | The re-sort's formal proof takes the kit's SRAM model from `FLOW_HOME` | It named the kit's install folder | |
 | Synthesis fails where a constraint did not run | The synthesis tool only warns on a failed constraint and goes on without it | |
 
-The 1.5 GHz lane's layout is unchanged by these (its DEF is the same byte for byte). The 1.5 GHz top's tree, and with it its layout, changed with the `hclk` mend. A whole sign-off run of the mended top without the release bars passed (SIGNOFF PASS, 30 checks: +23.0 ps of setup at SS, +3.3 ps of hold at FF, 526.3 mW), and flat timing and the drop split passed on it (+23.6 and +5.5 ps flat, columns 0.0 to +4.0 ps from their lanes at SS, drop 1.18% and 1.15%) (`top_hclk_tree`). The table below keeps the release 1.1 figures of both 1.5 GHz revisions until the 1.2 release run renews them.
+The 1.5 GHz lane's layout is unchanged by these (its DEF is that of release 1.1 byte for byte), and so are the changed lane's ECO and figures. The 1.5 GHz top's tree, and with it its layout, changed with the `hclk` mend: its setup rose from +19.8 to +23.0 ps and its hold at FF fell from +7.5 to +3.3 ps (listed below). The release run's layouts are those drawn in the pictures of this README and in runs/ (their DEFs are the same, byte for byte, as the builds the pictures were drawn from).
 
 ### Changes in release 1.1 (since release 1.0)
 
@@ -36,34 +36,37 @@ The 1.5 GHz lane's layout is unchanged by these (its DEF is the same byte for by
 | The shift mode of both levels times `scan_en` under the mode's port budget with both values live, the lane's views carry its checks, and the top's reset crossing entry covers the shift mode | The scan enable's paths and the capture cycle at the shift clock were not timed; with the enable live, a capture takes `rst_n` into the reset synchronizer's first stage in the shift mode too | `scan_enable`, `release_1_1` |
 | The lane bench's `short` run has a third phase that reaches the re-sort's three-pair repeat limit, formal checks settle the control draw's survivors, and the ECO lane with its solder threshold tied to `MIN_SPACE` is proved equal to the base lane | Mutant 110 (109 in the changed revision) survived on an argument that a formal search showed wrong, and review row L14 was not run | `lane_mutants`, Design review |
 
-The RTL of both revisions, the lane's layout and the lane ECO are those of release 1.0. The base revision's RTL has been frozen since commit 8071c66, and the changed revision's RTL is the patch in eco/. The figures of both 1.5 GHz revisions come from the 1.1 release run (`release_1_1`) unless a row names another record. The 1.6 GHz grade's come from this revision's whole sign-off runs and scripts without the release bars (`grade_1600`).
+### Targets and figures of release 1.2
+
+The RTL of both revisions and the lane ECO are those of release 1.0, and the 1.5 GHz lane's layout is that of release 1.1. The base revision's RTL has been frozen since commit 8071c66, and the changed revision's RTL is the patch in eco/; the 1.6 GHz grade is the base RTL. Every figure below comes from the 1.2 release run (`release_1_2`), whose sign-off runs all carry the release bars, unless a row names another record.
 
 | Target | Specification | Base revision | Changed revision | 1.6 GHz grade | Run |
 |---|---|---|---|---|---|
-| Clock `clk` | 666.67 ps (1.5 GHz), setup at SS | lane +10.1 ps; top +19.8 ps; flat +22.2 ps | lane +7.5 ps; top +21.2 ps; flat +7.5 ps | 625 ps: lane +10.9 ps; top +24.2 ps; flat +16.6 ps | `release_1_1`, `grade_1600` |
-| Hold at SS and FF | no negative slack | lane +8.0 ps; top +7.5 ps at FF; flat +7.5 ps | lane +8.5 ps; top +7.5 ps at FF; flat +7.5 ps | lane +4.9 ps; top +3.7 ps at FF; flat +4.0 ps | `release_1_1`, `grade_1600` |
-| Clock balance across the hierarchy | each column's registers within 10 ps of its lanes' | -3.5 to +3.7 ps at SS, -1.3 to +1.3 ps at FF | -3.7 to +3.5 ps at SS, -1.4 to +1.2 ps at FF | -1.8 to +3.6 ps at SS, -3.1 to +1.8 ps at FF | `release_1_1`, `grade_1600` |
-| Merger loop | at least 60 ps at SS kept for the late change; met after it | +78.9 ps through the gap compare to `in_ready`; +87.7 ps register to register | +7.5 ps into `in_ready` (the ECO stage's timing and sign-off; +7.7 ps in the second release run); +69.8 ps register to register | +97.5 ps register to register (not held to the reserve; the grade carries no late change) | `release_1_0` (same lane layout), `lane_eco_trial`, `release_1_1`, `grade_1600` |
-| Sustained rate | at least 900 crossings per 1000 cycles per lane | lane bench 924, top bench 908 (slowest lane) | lane bench 924, top bench 908 | the same benches at 625 ps: lane 924, top 908 | `release_1_1`, `eco_tests`, `grade_1600` |
-| Lane utilization | 66% | 66.0% of the core | 66.2% | 65.3% of the core (cells and SRAMs) | `release_1_1`, `grade_1600` |
-| Lane outline | about 2:1, at most 14,400 um2 | 168.318 x 85.32 um (14,361 um2), 1.97:1 | the same outline | the same outline | `release_1_1`, `grade_1600` |
-| Top outline, channels | about 7:2, channels at most 10 um, at most 146,500 um2 | 706.428 x 204.93 um (144,768 um2), 3.45:1, channels 8 um; global route with no overflow | the same layout | the same outline; global route with no overflow after four attempts | `release_1_1`, `top_overflow`, `grade_1600` |
-| SLVT share | at most 32% of cells | 0% at both levels | 44 of 33,870 lane cells (0.13%) | lane 1,761 of 33,967 cells (5.2%); top 3,027 of 50,143 (6.0%) | `lane_eco_trial`, `release_1_1`, `grade_1600` |
-| Static IR drop | lane 0.5%, top 2.5%, 3% in all on each rail | VDD 0.188% + 0.955% = 1.14%, VSS 0.191% + 0.958% = 1.15% | VDD 1.14%, VSS 1.15% (top 0.959%) | VDD 0.200% + 1.055% = 1.26%, VSS 0.203% + 1.010% = 1.21% (SRAMs at 4.267 and 2.667 mW) | `release_1_1`, `grade_1600` |
-| Size | about 305,000 placed cells, 56 SRAMs | 316,801 cells (8 x 33,725 lane + 47,001 top), 56 SRAMs | 317,961 cells (8 x 33,870 lane + 47,001 top) | 321,879 cells (8 x 33,967 lane + 50,143 top), 56 SRAMs | `release_1_1`, `grade_1600` |
-| ECO budget | at most 150 cells added or moved a lane | | 150 added, 0 moved (19 resized in place, 5 removed) | `release_1_1` | | no late change in this grade, `grade_1600` |
-| DRC, LVS, equivalence | clean | pass at both levels; the equivalence checker proves both routed netlists equal to the RTL | pass at both levels; the ECO's routed lane and the top are proved equal to the changed RTL | pass at both levels; both routed netlists proved equal to the RTL (17 s, 8 s) | `release_1_1`, `grade_1600` |
-| Coverage, mutants | 90% of lines and branches; 85% of 30 and 70% of 20 mutants | pass at both levels; lane 30 of 30 and 20 of 20, top 29 of 30 and 20 of 20 | lane 30 of 30 and 19 of 20, the survivor (110) proved equivalent; top 29 of 30 and 20 of 20 | pass at both levels; lane 100% of the draw and of the control draw, top 96.7% and 100% | `release_1_1`, `lane_mutants`, `grade_1600` |
+| Clock `clk` | 666.67 ps (1.5 GHz; the grade 625 ps), setup at SS | lane +10.1 ps; top +23.0 ps; flat +23.6 ps | lane +7.5 ps; top +24.4 ps; flat +7.5 ps | 625 ps: lane +10.9 ps; top +24.2 ps; flat +16.6 ps | `release_1_2` |
+| Hold at SS and FF | no negative slack | lane +8.0 ps; top +3.3 ps at FF; flat +5.5 ps | lane +8.5 ps; top +2.8 ps at FF; flat +5.9 ps | lane +4.9 ps; top +3.7 ps at FF; flat +4.0 ps | `release_1_2` |
+| Clock balance across the hierarchy | each column's registers within 10 ps of its lanes' | 0.0 to +4.0 ps at SS, -1.1 to +3.4 ps at FF | -0.1 to +3.8 ps at SS, -1.2 to +3.3 ps at FF | -1.8 to +3.6 ps at SS, -3.1 to +1.8 ps at FF | `release_1_2` |
+| `hclk` registers | no limit of the specification; the AHB-Lite port budgets count from one register | 131 registers within 5.4 ps at SS; budgets count from a register within 1 ps of their mean at SS and FF | the same | 131 registers within 17.1 ps at SS; budgets count from a register within 0.4 ps of their mean at SS and FF | `release_1_2`, `top_hclk_tree` |
+| Merger loop | at least 60 ps at SS kept for the late change; met after it | +78.9 ps through the gap compare to `in_ready`; +87.7 ps register to register | +7.5 ps into `in_ready`; +69.8 ps register to register | +97.5 ps register to register (not held to the reserve; the grade carries no late change) | `release_1_0` (same lane layout), `lane_eco_trial`, `release_1_2` |
+| Sustained rate | at least 900 crossings per 1000 cycles per lane | lane bench 924, top bench 908 (slowest lane) | lane bench 924, top bench 908 | the same benches at 625 ps: lane 924, top 908 | `release_1_2`, `eco_tests` |
+| Lane utilization | 66% | 66.0% of the core | 66.2% | 66.0% | `release_1_2` |
+| Lane outline | about 2:1, at most 14,400 um2 | 168.318 x 85.32 um (14,361 um2), 1.97:1 | the same outline | the same outline | `release_1_2` |
+| Top outline, channels | about 7:2, channels at most 10 um, at most 146,500 um2 | 706.428 x 204.93 um (144,768 um2), 3.45:1, channels 8 um; global route with no overflow | the same layout | the same outline; global route with no overflow after four attempts | `release_1_2`, `top_overflow`, `grade_1600` |
+| SLVT share | at most 32% of cells | 0% at both levels | 44 of 33,870 lane cells (0.13%) | lane 1,761 of 33,967 cells (5.2%); top 3,027 of 50,143 (6.0%) | `lane_eco_trial`, `release_1_2` |
+| Static IR drop | lane 0.5%, top 2.5%, 3% in all on each rail | VDD 0.188% + 0.995% = 1.18%, VSS 0.191% + 0.962% = 1.15% | VDD 0.188% + 0.996% = 1.18%, VSS 0.191% + 0.963% = 1.15% | VDD 0.200% + 1.055% = 1.26%, VSS 0.203% + 1.010% = 1.21% (SRAMs at 4.267 and 2.667 mW) | `release_1_2` |
+| Size | about 305,000 placed cells, 56 SRAMs | 316,832 cells (8 x 33,725 lane + 47,032 top), 56 SRAMs | 317,992 cells (8 x 33,870 lane + 47,032 top) | 321,879 cells (8 x 33,967 lane + 50,143 top), 56 SRAMs | `release_1_2` |
+| ECO budget | at most 150 cells added or moved a lane | | 150 added, 0 moved (19 resized in place, 5 removed); the same patch under four hash seeds | no late change in this grade | `release_1_2`, `eco_patch_order` |
+| DRC, LVS, equivalence | clean | pass at both levels; the equivalence checker proves both routed netlists equal to the RTL (18 s, 10 s) | pass at both levels; the ECO's routed lane and the top are proved equal to the changed RTL (34 s, 21 s) | pass at both levels; both routed netlists proved equal to the RTL (14 s, 7 s) | `release_1_2` |
+| Coverage, mutants | 90% of lines and branches; 85% of 30 and 70% of 20 mutants | pass at both levels; lane 30 of 30 and 20 of 20, top 29 of 30 and 20 of 20 | lane 30 of 30 and 19 of 20, the survivor (110) proved equivalent; top 29 of 30 and 20 of 20 | pass at both levels, with the same benches and draws as the base revision | `release_1_2`, `lane_mutants` |
 | Cycle-exact check | every output on the same cycle as the reference model | every lane run compares every port in every cycle; fails on a copy with one more pipeline stage | every changed run, against the changed model | the same lane bench, run at 625 ps | `cycle_exact_check`, `eco_tests`, `grade_1600` |
-| Scan | every chain shifts, none mixes clocks; shift and capture timed | lane 4 chains of 1,934 flops; top 32 lane chains, 4 `clk` and 1 `hclk` chains (72,564 and 131 flops); `scan_en` timed live in the shift mode | lane chains of 1,934, 1,938, 1,959 and 1,934 flops; top 32 lane chains with them, 4 `clk` and 1 `hclk` chains (72,796 and 131 flops) | lane 4 chains of 1,934 flops; top 4 `clk` and 1 `hclk` chains (72,564 and 131 flops), with the lanes' 32 | `release_1_1`, `scan_enable`, `grade_1600` |
-| Hand-off constraints | readable without the sign-off tools | every level's SDC reads back clean, within 0.4 ps of sign-off | the same | both levels' SDC read back clean (lane +11.5 ps setup, +4.8 ps hold; top +24.7 and +4.4 ps), within 0.7 ps of sign-off | `release_1_1`, `grade_1600` |
-| Power | the sign-off run's workload (top: the whole block, its lanes included) | lane 64.4 mW; top 526.5 mW | lane 64.5 mW; top 526.2 mW | lane 68.6 mW; top 561.3 mW | `release_1_1`, `grade_1600` |
+| Scan | every chain shifts, none mixes clocks; shift and capture timed | lane 4 chains of 1,934 flops; top 32 lane chains, 4 `clk` and 1 `hclk` chains (72,564 and 131 flops); `scan_en` timed live in the shift mode | lane chains of 1,934, 1,938, 1,959 and 1,934 flops; top 32 lane chains with them, 4 `clk` and 1 `hclk` chains (72,796 and 131 flops) | lane 4 chains of 1,934 flops; top 4 `clk` and 1 `hclk` chains (72,564 and 131 flops), with the lanes' 32 | `release_1_2`, `scan_enable` |
+| Hand-off constraints | readable without the sign-off tools | every level's SDC reads back clean, within 0.2 ps of sign-off | the same | both levels' SDC read back clean (lane +11.5 ps setup, +4.8 ps hold; top +24.7 and +4.4 ps), within 0.8 ps of sign-off | `release_1_2` |
+| Power | the sign-off run's workload (top: the whole block, its lanes included) | lane 64.4 mW; top 526.3 mW | lane 64.5 mW; top 527.2 mW | lane 68.6 mW; top 561.2 mW | `release_1_2` |
 
 What is not signed off, or open:
 
-- Release 1.2 has no release run yet, so no level of it is signed off with the release bars. The 1.6 GHz grade passed whole sign-off runs without them at both levels (`grade_1600`), and so did both 1.5 GHz revisions on the mended top: the base lane and top, and the changed lane and top (+7.5 ps and +24.4 ps of setup, +8.5 ps and +2.8 ps of hold at FF, flat +7.5 and +5.9 ps) (`top_hclk_tree`). The 1.2 release run is to sign off all six levels with the release bars from one clean clone.
+- Nothing of release 1.2 is open against a limit: all six sign-off runs passed with the release bars, and signoff/pending is empty. Release 1.0 and 1.1 were not rebuilt from their commits in this release's run.
 - The base merger loop's winding and width paths from the re-sort's output register keep +55.6 and +37.8 ps at SS, under the 60 ps that the specification keeps for the loop. The changed lane's loop into `in_ready` keeps +7.5 ps, since the late change's select sits in it. The 1.6 GHz grade carries no late change, and its loop is reported (+97.5 ps register to register), not held to the reserve.
-- The top's global route has little room at both grades: the lane FIFOs of columns 1 and 2 are the spine's tightest M2, and small changes to the top move a track or two of overflow between them (`grade_1600`, `top_overflow`). The layouts of this revision end with none.
+- The top's global route has little room at both grades: the lane FIFOs of columns 1 and 2 are the spine's tightest M2, and small changes to the top move a track or two of overflow between them (`grade_1600`, `top_overflow`). The release layouts end with none.
 - The 1.5 GHz top's hold at FF fell from +7.5 to +3.3 ps with the `hclk` mend, on `span_ready[6]` into lane 6, whose pin now clocks 6.6 ps later (`top_hclk_tree`); flat timing reads +5.5 ps there. It passes, with less margin than before.
 - The SRAMs are the kit's fakeram views, typical only, so every figure that rests on their timing or power is an estimate (Integration notes, Known limits).
 - A capture at the functional clock (at-speed test) is not timed.
@@ -76,7 +79,7 @@ signoff/pending is empty.
 
 ![Routed top, 1.6 GHz](runs/top_route_1600.png)
 
-The routed tops of this revision at 1.5 GHz and 1.6 GHz (706.4 um wide): eight lanes in two rows of four, the spine between them with its column stages and lane FIFOs, the AHB-Lite slave and record ingress at the west end. The 1.6 GHz lane is in runs/lane_route_1600.png.
+The routed tops of release 1.2 at 1.5 GHz and 1.6 GHz (706.4 um wide): eight lanes in two rows of four, the spine between them with its column stages and lane FIFOs, the AHB-Lite slave and record ingress at the west end. The 1.6 GHz lane is in runs/lane_route_1600.png.
 
 ## Using the repository
 
