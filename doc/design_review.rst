@@ -154,7 +154,7 @@ The lane's mutant check draws its mutants from the RTL. In the last run before t
 Late change
 -----------
 
-The Specification's Late change section and the ECO plan (eco/plan.rst) were given to a reviewer who had no part in them, with the requirements and nothing else. The review gave findings L1 to L18. A row whose test or run has not been made yet says so.
+The Specification's Late change section and the ECO plan (eco/plan.rst) were reviewed apart from their writing, against the requirements and nothing else. The review gave findings L1 to L18. A row whose test or run has not been made yet says so.
 
 .. list-table::
    :header-rows: 1
