@@ -8,7 +8,7 @@ The routed lane, 168.3 um wide: the seven SRAMs (outlined in red) along the nort
 
 ## Release status
 
-Release 1.2 is declared at commit 900bf32 (record `release_1_2`). `make release NUM_CORES=14` and then `make handoff NUM_CORES=14` from one clean clone of that commit, with the locked limits beside it, gave SIGNOFF PASS with the release bars at `ebe_lane` and `ebe_top` of the base revision, at both levels of the changed revision, and at `ebe_lane_1600` and `ebe_top_1600` of the 1.6 GHz grade; every project script passed for each, and every delivered constraints file read back clean (05:37 to 08:44 UTC on 2026-12-24). Nothing failed and nothing was run twice. The commits after 900bf32 change only this file and runs/. The figures below come from that run unless a row names another record.
+Release 1.2 is declared at commit 900bf32 (record `release_1_2`). `make release NUM_CORES=14` and then `make handoff NUM_CORES=14` from one clean clone of that commit, with the locked limits beside it, gave SIGNOFF PASS with the release bars at `ebe_lane` and `ebe_top` of the base revision, at both levels of the changed revision, and at `ebe_lane_1600` and `ebe_top_1600` of the 1.6 GHz grade; every project script passed for each, and every delivered constraints file read back clean (05:37 to 08:44 UTC on 2026-12-24). Nothing failed and nothing was run twice. The commits after 900bf32 change only documents and records (this file, doc/ and runs/). The figures below come from that run unless a row names another record.
 
 Earlier releases: 1.1 at 2934e8f (record `release_1_1`) and 1.0 at 51c87b6 (record `release_1_0`). To rebuild a release, clone the repository, check out its commit, make `build/` empty (or a link to an empty folder), and run `make release NUM_CORES=14`, then `make handoff NUM_CORES=14`; the locked limits must be where `signoff run` looks for them. For release 1.1 that is `git checkout 2934e8f`, for release 1.0 `git checkout 51c87b6`; each commit's README names the tools and the records of its own release. Release 1.0's hand-off writes no plain SDC and reads nothing back (added in 1.1), and neither older release builds the 1.6 GHz grade. These older releases were not rebuilt in this release's run.
 
