@@ -67,7 +67,7 @@ Clocks and resets
 
 The block's timing takes 20 ps of setup uncertainty and 8 ps of hold uncertainty on each clock, and your clock's jitter must fit within them. The block's insertion delay from each clock pin is given by its Liberty views and set by the runs recorded in runs/.
 
-You can reset either domain alone, at any time, also in mid-traffic. A core reset clears the lanes and everything in flight, and ``rec_ready`` stays low until the last lane is out of reset. An AHB reset clears the slave and the top's ``hclk`` registers and leaves every core register as it was, and a transfer may start in the first cycle after ``hresetn`` rises. The Interface page (Resets) gives the full effect of each.
+You can reset either domain alone, at any time, also in mid-traffic. A core reset clears the lanes' registers and the lines in flight, and ``rec_ready`` stays low until the last lane is out of reset. An AHB reset clears the slave and the top's ``hclk`` registers and leaves every core register as it was, and a transfer may start in the first cycle after ``hresetn`` rises. The Interface page (Resets) gives the full effect of each, and what you must write again after a core reset.
 
 Port timing
 -----------
@@ -206,7 +206,7 @@ The stream carries two records a cycle, and the ``L`` lanes share them. A lane t
 Register access
 ---------------
 
-The AHB-Lite slave takes 32-bit word transfers. ``haddr[15:12]`` selects a window: 0 for the top's registers, 1 to ``LANES`` for the lanes' windows, and 15 for a write to every lane at once. Other windows end with ERROR. Accesses to core-domain registers cross the bridge and take about 12 to 20 ``hclk`` cycles, and they end with ERROR while the core domain is in reset. The Interface page (AHB-Lite slave) gives the map, every register and the order rules.
+The AHB-Lite slave takes 32-bit word transfers. ``haddr[15:12]`` selects a window: 0 for the top's registers, 1 to ``LANES`` for the lanes' windows, and 15 for a write to every lane at once. Other windows end with ERROR. Accesses to core-domain registers cross the bridge, and they end with ERROR while the core domain is in reset. The Interface page (AHB-Lite slave) gives the map, every register, the access times and the order rules.
 
 Power
 -----

@@ -40,7 +40,7 @@ Top ports
      - in
      - 1
      - ``clk``
-     - A beat of two records is offered
+     - A beat of two records is offered. Once ``rec_valid`` is high, it must stay high, with ``rec_data`` unchanged, until the beat is taken.
    * - ``rec_ready``
      - out
      - 1
@@ -60,7 +60,7 @@ Top ports
      - out
      - L
      - ``clk``
-     - Lane ``i`` offers a span
+     - Lane ``i`` offers a span. Once ``span_valid[i]`` is high, it stays high, with the span unchanged, until the span is taken or a core reset discards it.
    * - ``span_ready``
      - in
      - L
@@ -195,7 +195,7 @@ A span is 48 bits:
      - 0
      - 1
    * - 46:45
-     - class of the crossing that opened it
+     - class of the crossing that started the span, which a reopened span keeps
      - 0
    * - 44:27
      - start x (14.4)
@@ -212,14 +212,14 @@ Every line ends with exactly one line-end span, even a line with no crossings. A
 Line starts and deadlines
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each ``line_start`` strobe asks head ``i`` for its next line. Every cycle with ``line_start`` high is one strobe, so strobes may come in consecutive cycles. The deadline tracker counts the strobes and the lines that lane ``i`` has completed, a line being completed when its line-end span has been taken at the span port. At each strobe, the line that the strobe starts must already be complete. If it is not, ``MISS_COUNT[i]`` counts one and ``MISS_STICKY`` bit ``i`` is set. A line completed after its strobe still counts toward later strobes. For this the tracker keeps the lines completed less the strobes seen, in a count that saturates at 32,767 and at -32,768. A head more than 32,767 lines ahead of its strobes loses the excess, and while the count stands at -32,768 every strobe is a miss. A completion reaches the tracker ``DONE_LATENCY`` cycles after its span is taken; a strobe and a completion that the tracker sees in the same cycle count the completion first. ``DONE_LATENCY`` is given for each column in the specification.
+Each ``line_start`` strobe asks head ``i`` for its next line. Every cycle with ``line_start`` high is one strobe, so strobes may come in consecutive cycles. The deadline tracker counts the strobes and the lines that lane ``i`` has completed, a line being completed when its line-end span has been taken at the span port. At each strobe, the line that the strobe starts must already be complete. If it is not, ``MISS_COUNT[i]`` counts one and ``MISS_STICKY`` bit ``i`` is set. A line completed after its strobe still counts toward later strobes. For this the tracker keeps the lines completed less the strobes seen, in a count that saturates at 32,767 and at -32,768. A head more than 32,767 lines ahead of its strobes loses the excess, and while the count stands at -32,768 every strobe is a miss. A completion reaches the tracker ``DONE_LATENCY`` cycles after its span is taken. A strobe and a completion that the tracker sees in the same cycle count the completion first and leave the count unchanged, also at 32,767. ``DONE_LATENCY`` is given for each column in the specification. A strobe sampled while the core domain is in reset may or may not be counted.
 
 ``irq`` is high while any bit of ``MISS_STICKY``, as synchronized into ``hclk``, is set together with its bit of ``IRQ_ENABLE``.
 
 AHB-Lite slave
 --------------
 
-The slave takes 32-bit transfers (``hsize`` = 2) at word addresses. A transfer of another size, or an unaligned one, ends with ERROR and has no effect. ``hburst``, ``hprot`` and ``hmastlock`` are ignored, so a burst is taken as a sequence of single transfers. IDLE and BUSY transfers get a zero-wait OKAY. The slave inserts wait states with ``hreadyout`` low. It drives ``hreadyout`` high in every cycle that follows an ``hclk`` edge with ``hresetn`` low, as AHB-Lite requires, so a transfer that starts in the first cycle after the reset is taken at once. An ERROR response takes two cycles, as AHB-Lite requires.
+The slave takes 32-bit transfers (``hsize`` = 2) at word addresses. A transfer of another size, or an unaligned one, ends with ERROR and has no effect. A write to an RO register ends with OKAY and has no effect. ``hburst``, ``hprot`` and ``hmastlock`` are ignored, so a burst is taken as a sequence of single transfers. IDLE and BUSY transfers get a zero-wait OKAY. The slave inserts wait states with ``hreadyout`` low. It drives ``hreadyout`` high in every cycle that follows an ``hclk`` edge with ``hresetn`` low, as AHB-Lite requires, so a transfer that starts in the first cycle after the reset is taken at once. An ERROR response takes two cycles, as AHB-Lite requires.
 
 ``haddr[15:12]`` selects a window and ``haddr[11:2]`` a word in it:
 
@@ -247,7 +247,7 @@ The slave takes 32-bit transfers (``hsize`` = 2) at word addresses. A transfer o
      - ERROR
      - yes, to every lane at once
 
-Accesses to the top's ``hclk`` registers complete in the data phase with one wait state. Every other access crosses into the core domain through the bridge and completes when the core side answers, about 12 to 20 ``hclk`` cycles later. A broadcast write completes when every lane has acknowledged it. The bridge takes one access at a time, so accesses are executed in the order that the master issues them, and a broadcast never meets another lane access.
+The slave itself answers the top's ``hclk`` registers and every word of window 0 that holds no register (``MISS_COUNT[i]`` for ``i`` of L or more included). These accesses complete in the data phase with one wait state and OKAY, also while the core domain is in reset. Every other access crosses into the core domain through the bridge and completes when the core side answers. A broadcast write completes when every lane has acknowledged it. At 1.5 GHz and 800 MHz a core access takes 7 to 13 ``hclk`` cycles from its address phase to its completion: 7 for the top's ``clk`` registers, up to 13 for the lanes of the east column, and 11 to 13 for a broadcast write. The bridge takes one access at a time, so accesses are executed in the order that the master issues them, and a broadcast never meets another lane access.
 
 An access to a core-domain register ends with ERROR, and has no effect, while the core domain is in reset and for two ``hclk`` cycles after the slave sees the reset end.
 
@@ -282,7 +282,7 @@ Addresses are word offsets in window 0.
      - ``hclk``
      - RW
      - 0
-     - Bit ``i`` lets a deadline miss of lane ``i`` raise ``irq``
+     - Bit ``i`` lets a deadline miss of lane ``i`` raise ``irq``. Bits L to 7 read as 0 and ignore writes.
    * - 0x003
      - ``IRQ_STATUS``
      - ``hclk``
@@ -391,7 +391,7 @@ Resets
      - Effect
    * - ``rst_n``
      - 3 ``clk`` cycles
-     - Clears the core domain, every lane included: records, lines and spans in flight are lost, and the counters and status read 0. The bias table and rule registers return to 0. ``rec_ready`` and ``span_valid`` stay low until the last lane has left reset, at least 16 cycles after the synchronized reset ends. The AHB domain is not touched, except that a core-domain access outstanding at the reset ends with ERROR.
+     - Clears the core domain, every lane included: records, lines and spans in flight are lost, and the counters and status read 0. The bias table and rule registers return to 0. ``rec_ready`` and ``span_valid`` stay low until the last lane has left reset, at least 16 cycles after the synchronized reset ends. The AHB domain is not touched, except that a core-domain access outstanding at the reset ends with ERROR, or with OKAY if the core side has already answered it. It can end with OKAY only within 4 ``clk`` periods plus 3 ``hclk`` periods after ``rst_n`` falls. The tile banks are not cleared, and a tile record in flight may or may not be written, so write the tiles again after a core reset.
    * - ``hresetn``
      - 1 ``hclk`` cycle
      - Clears the AHB slave and the top's ``hclk`` registers. A transfer may start in the first cycle after ``hresetn`` rises. Core registers keep their values. A core-domain access outstanding at the reset is completed inside the bridge and its response is discarded, so the next access waits for it.

@@ -109,6 +109,8 @@ A lane takes one crossing per cycle. The RTL is built to the cycle budget below.
 
 The skid buffer is sized to the stepper's credit loop. A credit that the stepper spends when it issues a crossing comes back after the 7 bias stages, the skid's write, the re-sort's read and the credit's return register, about ten cycles later. With 12 credits the loop carries one crossing a cycle with two to spare, and because the bias unit never stalls, no crossing in flight can find the skid full.
 
+The goal is 900 crossings per 1000 cycles under the sustained workload, which the lane and top testbenches send in their workload test. Its lines hold 64 to 256 crossings spread over the whole scan line, two lines in every 64 need a repeat pass, and ``span_ready`` stays high. The top's testbench sends 128 such lines to every lane at once, in bands of 64, with the tiles and records sent as the Integration notes (Sending records) ask. The lane's testbench sends 64 of them to one lane, with both tile banks written ahead.
+
 A line of ``n`` crossings passes the stepper in at most ``n + 8`` cycles. Lines of 160 crossings, the middle of the sustained workload's range of 64 to 256, therefore give at most 1000 × 160 / 168 = 952 crossings per thousand cycles, and lines of 64 give 889. Every pass through the sorting network beyond the first holds the stepper for about the line's length. With lines of 160 crossings, repeat passes on more than about 6% of lines bring the figure below the goal of 900, and a workload of 64-crossing lines alone can miss it even without them. A line of 256 crossings takes at most 264 cycles in the lane, against the 1,024 cycles in which the fill unit writes a line of 16,384 pixels.
 
 The sort ring holds 512 crossings, two full lines. The stepper sends each line's crossing count ahead of its crossings, and a new line enters the network when the ring has an entry free for each of them. A line that does not fit may also enter once every line ahead of it has passed its check, and each of its crossings then waits for a free entry. The network never waits on a write, and a repeat pass writes its line in place, so the ring cannot deadlock.
@@ -189,7 +191,7 @@ Clocks and modes
      - 10 ns (100 MHz)
      - AHB-Lite slave and the bridge's AHB side
 
-The two clocks are asynchronous. Setup uncertainty is 20 ps and hold uncertainty 8 ps in both modes. In ``func`` the constraints hold ``scan_en`` at 0 by case analysis, and in ``shift`` at 1. No scan port carries data in ``func``, so the ``func`` constraints keep the scan ports' hold checks and leave their setup to ``shift``, where the ports have their own budgets. The ``hclk`` chain's ports stay bounded in ``func`` as crossings.
+The two clocks are asynchronous. Setup uncertainty is 20 ps and hold uncertainty 8 ps in both modes. In ``func`` the constraints hold ``scan_en`` at 0 by case analysis. In ``shift`` they give it the mode's port budget with both values live, so that the capture cycle at the shift clock and the enable's own paths are timed as well as the shift. No scan port carries data in ``func``, so the ``func`` constraints keep the scan ports' hold checks and leave their setup to ``shift``, where the ports have their own budgets. The ``hclk`` chain's ports stay bounded in ``func`` as crossings.
 
 Every path between the domains either enters a two-flop synchronizer (``sync_2ff``) or is the bridge's request word or read data, which is held stable while its request or acknowledge is up. Each such path is bounded by a maximum delay of 666 ps with clock latency ignored, and has no hold check, because the synchronizer and not the clock relation decides when the value is taken. The path from ``rst_n`` to its synchronizer is bounded the same way.
 
@@ -207,7 +209,7 @@ Every register except the synchronizers' has a synchronous reset, because no ASA
 The bridge keeps each side's reset from disturbing the other:
 
 * The core side acts only on a rising request that it sees after its own reset has ended.
-* An access outstanding when the core domain enters reset ends with ERROR. For the ERROR rule of the Interface page, the core domain is in reset from the synchronizer's output until the last column's release has come back to the west end.
+* An access outstanding when the core domain enters reset ends with ERROR, unless the core side has already answered it. Its acknowledge is then already crossing to the AHB side, and the access can end with OKAY within the bound that the Interface page (Resets) gives. For the ERROR rule of the Interface page, the core domain is in reset from the synchronizer's output until the last column's release has come back to the west end.
 * The AHB side's request state is cleared by the core domain's reset status, not by ``hresetn``. After an AHB reset alone, the bridge completes the outstanding handshake and discards its response before it raises a new request, so a new access never takes the old one's acknowledge.
 * The acknowledge synchronizer on the AHB side has no reset, and a new request rises only after the acknowledge reads low.
 
