@@ -453,7 +453,7 @@
              case.lane_read(lane, word)
      case.sync()
  
-@@ -1799,6 +2022,7 @@
+@@ -1801,6 +2024,7 @@
      case.note(2)
      broadcast_bias(case, random_bias(rng, -64, 64))
      case.ahb(True, BROADCAST_WINDOW, REG_MIN_SPACE, 16)
@@ -461,7 +461,7 @@
      case.ahb(True, BROADCAST_WINDOW, REG_MIN_WIDTH, 8)
      case.sync()
      stalled = [lane for lane in range(lanes) if lane % 3 == 0]
-@@ -1938,6 +2162,192 @@
+@@ -1940,6 +2164,192 @@
      return case
  
  
@@ -654,7 +654,7 @@
  TOP_RUNS = [
      ("workload", top_workload),
      ("backpressure", top_backpressure),
-@@ -1949,6 +2359,7 @@
+@@ -1951,6 +2361,7 @@
      ("resets", top_resets),
      ("bands", top_bands),
      ("deadline", top_deadline),

@@ -1766,10 +1766,12 @@ def top_resets(rng, lanes):
     case.top_read(TOP_IRQ_ENABLE)
     case.sync()
 
-    # AHB reset with nothing in flight, then a write and a read in the first cycles after it
+    # AHB reset with nothing in flight, then a write and a read in the first cycles after it. The lines
+    # finish first, because the write changes MIN_WIDTH of lane 1.
     case.note(6)
     case.top_write(TOP_IRQ_ENABLE, 0x3)
     case.sync()
+    case.wait_lines()
     case.ahb_reset(1)
     case.lane_write(1, REG_MIN_WIDTH, 0x3F)
     case.lane_read(1, REG_MIN_WIDTH)
