@@ -69,6 +69,7 @@ AHB_POLL = 1 << 23
 # Reset modes
 RESET_AFTER = 0
 RESET_IN_FLIGHT = 1
+RESET_AT_REQUEST = 3
 
 # Span list entries
 ENTRY_MARKER = 1 << 57
@@ -1779,6 +1780,22 @@ def top_resets(rng, lanes):
     case.sync()
     case.wait_lines()
     top_status(case)
+
+    # AHB reset in mid-cycle as the bridge's request for a lane read starts. The misses counted after the
+    # write to MISS_COUNT[2] must still be there after it.
+    case.note(7)
+    case.top_write(TOP_MISS_COUNT + 2, 0)
+    case.sync()
+    misses = case.strobe_run([2], case.model.balance[2] + 6)[0]
+    case.idle(40)
+    case.ahb(False, 2, REG_LINES, unchecked=True)
+    case.ahb_reset(1, RESET_AT_REQUEST)
+    case.top_read(TOP_MISS_COUNT + 2)
+    case.lane_read(1, REG_LINES)
+    case.top_read(TOP_IRQ_ENABLE)
+    case.sync()
+    print("    %d misses on lane 2 before the AHB reset" % misses)
+
     return case
 
 
