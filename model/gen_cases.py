@@ -69,6 +69,7 @@ AHB_POLL = 1 << 23
 # Reset modes
 RESET_AFTER = 0
 RESET_IN_FLIGHT = 1
+RESET_STREAM = 2
 RESET_AT_REQUEST = 3
 
 # Span list entries
@@ -1697,6 +1698,25 @@ def top_overflow(rng, lanes):
     return case
 
 
+BUSY_SHAPES = 128
+BUSY_LINES = 6
+
+
+def busy_lines(lane, first_line, lines, extent):
+    """Shapes that stay active over a run of lines, each line giving 256 crossings and 128 spans.
+
+    The edges take an eighth of the bias, which keeps every shape and gap far above the rule thresholds.
+    """
+    pitch = extent // BUSY_SHAPES
+    last = first_line + lines - 1
+    records = []
+    for shape in range(BUSY_SHAPES):
+        left = shape * pitch + pixels(4)
+        records += [edge(lane, left, 0, last, factor=8, cls=shape & 3),
+                    edge(lane, left + pitch // 2, 1, last, factor=8, cls=shape & 3)]
+    return records + [line_end_record(lane, 0, first_line + line) for line in range(lines)]
+
+
 def top_resets(rng, lanes):
     case = TopCase("resets", lanes)
     case.note(1)
@@ -1796,6 +1816,37 @@ def top_resets(rng, lanes):
     case.sync()
     print("    %d misses on lane 2 before the AHB reset" % misses)
 
+    # Every lane busy with lines of 256 crossings when rst_n falls, and a beat offered in every cycle
+    # through the pulse
+    case.note(8)
+    case.ready(range(lanes), READY_HIGH)
+    for lane in range(lanes):
+        case.records(busy_lines(lane, 2000, BUSY_LINES, case.extent), 0)
+    case.flush()
+    for lane in range(lanes):
+        if any(len(result.spans) != BUSY_SHAPES + 1 for result in case.model.lanes[lane].lines_out[-BUSY_LINES:]):
+            raise ModelError("a busy line of lane %d does not give %d spans" % (lane, BUSY_SHAPES))
+
+    # rst_n falls 400 cycles after the last record is taken, while every lane sends spans of its first line
+    case.core_reset(400, CORE_RESET_LEAST, RESET_STREAM)
+    case.resume()
+
+    # The first beat after the pulse carries lane 0's edges of line 7, and the line's end comes later
+    case.records([edge(0, pixels(256), 0, 7, cls=1), edge(0, pixels(512), 1, 7, cls=1)], 0)
+    for lane in range(lanes):
+        case.records(uniform_tiles(lane, 0, 0, 0, range(16)), 1)
+    case.records([line_end_record(0, 0, 7), edge(0, pixels(600), 0, 8), edge(0, pixels(700), 1, 8),
+                  line_end_record(0, 0, 8)], 2)
+    for lane in range(1, lanes):
+        case.records([edge(lane, pixels(100 + 40 * lane), 0, 8), edge(lane, pixels(300 + 40 * lane), 1, 8),
+                      line_end_record(lane, 0, 7), line_end_record(lane, 0, 8)], 2)
+    case.flush()
+    words = case.model.lanes[0].lines_out[-2].words()
+    if words != [1 << 45 | pixels(256) << 27 | pixels(512) << 9, 1 << 47 | 7 << 27]:
+        raise ModelError("lane 0's line 7 is not the span from 256 to 512 pixels and its line end")
+    case.wait_core()
+    case.wait_lines()
+    top_status(case)
     return case
 
 
