@@ -391,10 +391,10 @@ Resets
      - Effect
    * - ``rst_n``
      - 3 ``clk`` cycles
-     - Clears the core domain, every lane included: records, lines and spans in flight are lost, and the counters and status read 0. The bias table and rule registers return to 0. ``rec_ready`` and ``span_valid`` stay low until the last lane has left reset, at least 16 cycles after the synchronized reset ends. The AHB domain is not touched, except that a core-domain access outstanding at the reset ends with ERROR, or with OKAY if the core side has already answered it. It can end with OKAY only within 4 ``clk`` periods plus 3 ``hclk`` periods after ``rst_n`` falls. The tile banks are not cleared, and a tile record in flight may or may not be written, so write the tiles again after a core reset.
+     - Clears the core domain, every lane included: records, lines and spans in flight are lost, and the counters and status read 0. The bias table and rule registers return to 0. ``rec_ready`` and every ``span_valid`` are low from the second ``clk`` edge after the first at which the block samples ``rst_n`` low (edge 2, counting that edge as 0). The pin's wire to the block's synchronizers is at most one ``clk`` period long, so a pulse of 3 cycles closes them no later than the first edge that samples ``rst_n`` high at the pin. They stay low until the last lane has left reset, at least 16 cycles after the synchronized reset ends. The AHB domain is not touched, except that a core-domain access outstanding at the reset ends with ERROR, or with OKAY if the core side has already answered it. It can end with OKAY only within 4 ``clk`` periods plus 3 ``hclk`` periods after ``rst_n`` falls. The tile banks are not cleared, and a tile record in flight may or may not be written, so write the tiles again after a core reset. A shorter pulse is not allowed, and it can leave a span port closed until the next core reset.
    * - ``hresetn``
      - 1 ``hclk`` cycle
-     - Clears the AHB slave and the top's ``hclk`` registers. A transfer may start in the first cycle after ``hresetn`` rises. Core registers keep their values. A core-domain access outstanding at the reset is completed inside the bridge and its response is discarded, so the next access waits for it.
+     - Clears the AHB slave and the top's ``hclk`` registers. ``hresetn`` may be asserted between ``hclk`` edges. The core-domain access in progress may still be started at the edge that samples ``hresetn`` low, but no other access is started or repeated. A transfer may start in the first cycle after ``hresetn`` rises. Core registers keep their values. A core-domain access outstanding at the reset is completed inside the bridge and its response is discarded, so the next access waits for it.
 
 A write outstanding at a reset of either domain may or may not land. A read outstanding at a reset returns nothing to the master.
 

@@ -193,16 +193,18 @@ Clocks and modes
 
 The two clocks are asynchronous. Setup uncertainty is 20 ps and hold uncertainty 8 ps in both modes. In ``func`` the constraints hold ``scan_en`` at 0 by case analysis. In ``shift`` they give it the mode's port budget with both values live, so that the capture cycle at the shift clock and the enable's own paths are timed as well as the shift. No scan port carries data in ``func``, so the ``func`` constraints keep the scan ports' hold checks and leave their setup to ``shift``, where the ports have their own budgets. The ``hclk`` chain's ports stay bounded in ``func`` as crossings.
 
-Every path between the domains either enters a two-flop synchronizer (``sync_2ff``) or is the bridge's request word or read data, which is held stable while its request or acknowledge is up. Each such path is bounded by a maximum delay of 666 ps with clock latency ignored, and has no hold check, because the synchronizer and not the clock relation decides when the value is taken. The path from ``rst_n`` to its synchronizer is bounded the same way.
+Every path between the domains either enters a two-flop synchronizer (``sync_2ff``) or is the bridge's request word or read data, which is held stable while its request or acknowledge is up. Each such path is bounded by a maximum delay of 666 ps with clock latency ignored, and has no hold check, because the synchronizer and not the clock relation decides when the value is taken. The path from ``rst_n`` to each of its synchronizers is bounded the same way.
 
 Resets
 ------
 
 Each domain has its own reset and can be reset alone. The Interface page (Resets) gives the least width and the effect of each.
 
-``rst_n`` resets the core domain. It is asynchronous, active low, and enters only a two-flop synchronizer, so ``clk`` must run while it is low and a pulse of three cycles is always seen. The ``core_reset`` unit holds the synchronized reset for 16 cycles after the synchronizer releases it. Every stage of the spine's forward and return pipes is then in reset together, so a short reset cannot leave the ingress with an extra credit or let a ``line_done`` pulse slip through. The stretched reset is piped east with one register in each column, and each lane registers its ``rst_n`` once more, so the lanes of column ``c`` leave reset ``c`` cycles after those of column 0. The last column's release comes back west in the same way, one register per column, so that no single wire crosses the spine in one cycle. The core domain counts as in reset until that release reaches the west end, and the record ingress holds ``rec_ready`` low until then. With ``C`` columns, ``rec_ready`` can rise 2C + 17 cycles after the synchronizer's output rises, which is 25 cycles at seven or eight lanes and 23 at five or six.
+``rst_n`` resets the core domain. It is asynchronous, active low, and enters only two-flop synchronizers (the core reset's own and one beside each lane's span port), so ``clk`` must run while it is low and a pulse of three cycles is always seen. The ``core_reset`` unit holds the synchronized reset for 16 cycles after the synchronizer releases it. Every stage of the spine's forward and return pipes is then in reset together, so a short reset cannot leave the ingress with an extra credit or let a ``line_done`` pulse slip through. The stretched reset is piped east with one register in each column, and each lane registers its ``rst_n`` once more, so the lanes of column ``c`` leave reset ``c`` cycles after those of column 0. The last column's release comes back west in the same way, one register per column, so that no single wire crosses the spine in one cycle. The core domain counts as in reset until that release reaches the west end, and the record ingress holds ``rec_ready`` low until then. With ``C`` columns, ``rec_ready`` can rise 2C + 17 cycles after the synchronizer's output rises, which is 25 cycles at seven or eight lanes and 23 at five or six.
 
-``hresetn`` resets the AHB domain. AHB-Lite releases it synchronously to ``hclk``, so it is used directly as the domain's synchronous reset and timed like the other AHB inputs. A slave that passed it through a synchronizer would drop a transfer issued in the first cycle after reset.
+The piped reset reaches the ingress's skid one cycle after the synchronizer's output falls, and a lane's span registers up to C + 3 cycles after it, too late for a pulse of three cycles. The ports are therefore closed at once. ``rec_ready`` is gated by the synchronizer's output, and each ``span_valid`` by the output of a synchronizer beside its port and by a register that keeps the port closed until the piped reset has reached the lane's column and been released there. A beat or span taken after ``rst_n`` rises then never belongs to a record or line that the reset discards.
+
+``hresetn`` resets the AHB domain. AHB-Lite releases it synchronously to ``hclk``, so it is used directly as the domain's synchronous reset and timed like the other AHB inputs. A slave that passed it through a synchronizer would drop a transfer issued in the first cycle after reset. Its assertion may come between ``hclk`` edges, so no term of ``hresetn`` reaches the bridge's request, its word or their load enables, which therefore load together on an ``hclk`` edge.
 
 Every register except the synchronizers' has a synchronous reset, because no ASAP7 scan flop has an asynchronous one, and every clock gate's enable includes the reset.
 

@@ -157,7 +157,9 @@ module ahb_slave #(
   end
 
   // start a core access once the bridge is free
-  assign start = hresetn && state == CORE_START && idle && !core_block;
+  // start comes from hclk registers alone. hresetn may fall between edges, and a term of it here could open the
+  // request word's clock gate and set the request on different sides of its fall.
+  assign start = state == CORE_START && idle && !core_block;
   assign start_write = write_held;
   assign start_window = window_held;
   assign start_word = word_held;

@@ -5,6 +5,7 @@ module core_reset #(
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  output logic               sync_rst_n,
   output logic               west_rst_n,
   output logic [HEADS-1:0]   tracker_rst_n,
   output logic [COLUMNS-1:0] column_rst_n,
@@ -12,7 +13,6 @@ module core_reset #(
   output logic               core_busy
 );
 
-  logic                 sync_rst_n;
   logic [3:0]           hold_count;
   logic [COLUMNS-2:0]   last_lane_up;
 

@@ -34,6 +34,7 @@ module ebe_top #(
 
   localparam int COLUMNS = (LANES + 1) / 2;
 
+  logic                         sync_rst_n;
   logic                         west_rst_n;
   logic [LANES-1:0]             tracker_rst_n;
   logic [COLUMNS-1:0]           column_rst_n;
@@ -57,6 +58,7 @@ module ebe_top #(
   logic [LANES-1:0]             lane_cfg_ack;
   logic [32*LANES-1:0]          lane_cfg_rdata;
   logic [LANES-1:0]             lane_line_done;
+  logic [LANES-1:0]             lane_span_valid;
   logic                         absent_clear;
   logic [15:0]                  absent_drops;
   logic [LANES-1:0]             miss_sticky;
@@ -88,6 +90,7 @@ module ebe_top #(
   ) u_core_reset (
     .clk(clk),
     .rst_n(rst_n),
+    .sync_rst_n(sync_rst_n),
     .west_rst_n(west_rst_n),
     .tracker_rst_n(tracker_rst_n),
     .column_rst_n(column_rst_n),
@@ -105,6 +108,7 @@ module ebe_top #(
   ) u_ingress (
     .clk(clk),
     .rst_n(west_rst_n),
+    .sync_rst_n(sync_rst_n),
     .core_busy(core_busy),
     .scan_en(scan_en),
     .rec_valid(rec_valid),
@@ -267,13 +271,46 @@ module ebe_top #(
     .cfg_ack(lane_cfg_ack),
     .cfg_rdata(lane_cfg_rdata),
     .line_done(lane_line_done),
-    .span_valid(span_valid),
+    .span_valid(lane_span_valid),
     .span_ready(span_ready),
     .span_data(span_data),
     .scan_en(scan_en),
     .scan_in(scan_in[4*LANES-1:0]),
     .scan_out(scan_out[4*LANES-1:0])
   );
+
+  // close each span port at a core reset
+  // The piped reset clears a lane's span registers up to seven cycles after the synchronizer, so a synchronizer
+  // beside each port closes it at once. The port opens again only once the column's reset has come and gone,
+  // because a column register is the nearest timing point that knows the lane has been reset.
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_span_gate
+    localparam int HOME = lane % COLUMNS;
+
+    logic port_rst_n;
+    logic column_seen;
+    logic port_open;
+
+    sync_2ff u_sync (
+      .clk(clk),
+      .d(rst_n),
+      .q(port_rst_n)
+    );
+
+    always_ff @(posedge clk) begin
+      if (!port_rst_n) begin
+        column_seen <= 1'b0;
+        port_open <= 1'b0;
+      end
+      else if (!column_rst_n[HOME]) begin
+        column_seen <= 1'b1;
+      end
+      else if (column_seen) begin
+        port_open <= 1'b1;
+      end
+    end
+
+    assign span_valid[lane] = lane_span_valid[lane] && port_open && port_rst_n;
+  end
 
   // tie the top chains, stitched after placement
   assign scan_out[4*LANES+4:4*LANES] = '0;

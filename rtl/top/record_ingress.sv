@@ -4,6 +4,7 @@ module record_ingress #(
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               sync_rst_n,
   input  logic               core_busy,
   input  logic               scan_en,
   input  logic               rec_valid,
@@ -20,6 +21,7 @@ module record_ingress #(
   localparam logic [1:0] KIND_EMPTY = 2'd3;
   localparam logic [4:0] FIFO_DEPTH = 5'd16;
 
+  logic                       ready;
   logic                       take;
   logic                       move;
   logic                       pop;
@@ -106,16 +108,20 @@ module record_ingress #(
     if (!rst_n) begin
       main_valid <= 1'b0;
       spare_valid <= 1'b0;
-      rec_ready <= 1'b0;
+      ready <= 1'b0;
     end
     else begin
       if (move) begin
         main_valid <= spare_valid || take;
       end
       spare_valid <= !move && (spare_valid || take);
-      rec_ready <= !core_busy && (move || !(spare_valid || take));
+      ready <= !core_busy && (move || !(spare_valid || take));
     end
   end
+
+  // close the port with the synchronized reset
+  // The skid clears only when the stretched reset acts, a cycle later, so a beat taken in between would be lost.
+  assign rec_ready = ready && sync_rst_n;
 
   // hold the beat while a lane lacks the credits it needs
   assign needs_two = main_hit[0] & main_hit[1];
