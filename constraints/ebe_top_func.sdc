@@ -51,7 +51,7 @@ set_output_delay {*}$fabric -max 560 $ahb_outputs
 set_output_delay {*}$fabric -min 0 $ahb_outputs
 
 # Core reset
-# rst_n is asynchronous and enters only a two-flop synchronizer. Bound its
+# rst_n is asynchronous and enters only two-flop synchronizers. Bound its
 # wire to one core period and leave its hold unchecked.
 set_max_delay -ignore_clock_latency [grade CLK_PERIOD_PS] -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

@@ -64,7 +64,7 @@ set_max_delay -ignore_clock_latency 10000 -from [get_clocks clk] -through [get_p
 set_max_delay -ignore_clock_latency 10000 -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk]
 
 # Core reset, as in the functional mode
-# rst_n is asynchronous and enters only a two-flop synchronizer. Bound its
+# rst_n is asynchronous and enters only two-flop synchronizers. Bound its
 # input delay and wire to one shift period and leave its hold unchecked.
 set_max_delay -ignore_clock_latency 10000 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

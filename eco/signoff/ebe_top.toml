@@ -76,18 +76,18 @@ reason = "the slave answers single 32-bit transfers only and gives every transfe
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_core_reset.u_sync.meta"]
+to = ["u_core_reset.u_sync.meta", "g_span_gate[*].u_sync.meta"]
 modes = ["func"]
-reason = "rst_n is asynchronous and reaches only the core reset synchronizer"
+reason = "rst_n is asynchronous and reaches only the core reset synchronizer and the span ports' synchronizers"
 
 # In the shift mode scan_en is live, so a capture cycle takes rst_n into the
-# same synchronizer.
+# same synchronizers.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_core_reset.u_sync.meta"]
+to = ["u_core_reset.u_sync.meta", "g_span_gate[*].u_sync.meta"]
 modes = ["shift"]
-reason = "rst_n is asynchronous and reaches only the core reset synchronizer; with scan_en low in a capture cycle of the shift mode it is taken as in the functional mode"
+reason = "rst_n is asynchronous and reaches only the core reset synchronizer and the span ports' synchronizers; with scan_en low in a capture cycle of the shift mode it is taken as in the functional mode"
 
 # Single-bit levels between clk and hclk
 [[crossing]]
