@@ -4,6 +4,11 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DEFAULT_GOAL := help
 
+# Remove a target whose recipe failed
+# A check writes its report as it runs, so a failed check's report would
+# otherwise pass as up to date when make runs again on the same inputs.
+.DELETE_ON_ERROR:
+
 LEVEL ?= ebe_lane
 LANES ?= 8
 NUM_CORES ?= 8
