@@ -26,20 +26,21 @@ echo "tree: changed copy in $tree"
 
 check() {
   local level=$1
-  local only=$2
-  local out=$build/${only}_$level
+  local name=$2
+  local only=$3
+  local out=$build/${name}_$level
   echo "$level: signoff --only $only"
-  (cd "$tree" && signoff run "signoff/ebe_$level.toml" --only "$only" -j "$threads" --out "$out") > "$out.log" 2>&1
-  grep -E '^(PASS|FAIL|OPEN) |^ +(fail|note):|^figures:|^SIGNOFF' "$out.log" | sed 's/^/  /'
+  (cd "$tree" && signoff run "signoff/ebe_$level.toml" --only "$only" -v -j "$threads" --out "$out") > "$out.log" 2>&1
+  grep -E '^(PASS|FAIL|OPEN) |^ +(fail|note):|^ +pass (lines|branches):|^figures:|^SIGNOFF' "$out.log" | sed 's/^/  /'
   grep -q '^SIGNOFF PARTIAL' "$out.log" || failed=1
 }
 
 if [ "$what" != mutants ]; then
-  check lane bench
-  check top bench
+  check lane bench bench,coverage
+  check top bench bench,coverage
 fi
 if [ "$what" != bench ]; then
-  check lane mutants
+  check lane mutants mutants
 fi
 
 if [ $failed -ne 0 ]; then
