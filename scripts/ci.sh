@@ -22,11 +22,15 @@ step() {
   echo "== $name: $(cat "build/ci/$name.status") s"
 }
 
-# function checks of both levels, beside the flow: 4 cores each, one level at a time
+# function checks of both levels, beside the flow
+# The top's checks take about 21 minutes on 4 cores, most of it in mutants, so
+# the lane's checks and the changed revision's benches run beside them on 2.
+step function_top signoff run signoff/ebe_top.toml --only lock,design,bench,mutants,coverage -v -j 4 --out build/ci/function_ebe_top &
+top_function_pid=$!
+
 function_checks() {
-  step function_lane signoff run signoff/ebe_lane.toml --only lock,design,bench,mutants -j 4 --out build/ci/function_ebe_lane
-  step function_top signoff run signoff/ebe_top.toml --only lock,design,bench,mutants -j 4 --out build/ci/function_ebe_top
-  step eco_bench env ECO_BUILD=build/ci/eco_tests NUM_CORES=4 eco/run_tests.sh bench
+  step function_lane signoff run signoff/ebe_lane.toml --only lock,design,bench,mutants,coverage -v -j 2 --out build/ci/function_ebe_lane
+  step eco_bench env ECO_BUILD=build/ci/eco_tests NUM_CORES=2 eco/run_tests.sh bench
 }
 function_checks &
 function_pid=$!
@@ -57,6 +61,7 @@ step top_early make top-early-placed
 step top_route make top-final NUM_CORES=6
 step top_equivalence make top-equivalence
 
+wait "$top_function_pid"
 wait "$function_pid"
 wait "$grade_pid"
 
