@@ -48,7 +48,8 @@ grade_flows &
 grade_pid=$!
 
 # lane flow at full size through routing, its views and their constraints, then the top on those views
-step lane_route make lane-final lane-views NUM_CORES=6
+# Five cores here, four for the grade and six for the function checks fill the machine's fifteen.
+step lane_route make lane-final lane-views NUM_CORES=5
 step lane_handoff make lane-handoff-check
 step lane_early make lane-early
 step lane_eco make lane-eco
@@ -56,9 +57,9 @@ step lane_eco_repeat make eco-patch-repeat
 step lane_scan make lane-scan-shift NUM_CORES=4
 step lane_equivalence make lane-equivalence
 step reset_check make reset-check
-step top_place make top-place NUM_CORES=6
+step top_place make top-place NUM_CORES=5
 step top_early make top-early-placed
-step top_route make top-final NUM_CORES=6
+step top_route make top-final NUM_CORES=5
 step top_equivalence make top-equivalence
 
 wait "$top_function_pid"
