@@ -212,7 +212,8 @@ for {set index 0} {$index < $lane_count} {incr index} {
 }
 
 puts "Pins by interface"
-# The lane pin behind a port, through the port's buffers
+# The lane pin behind a port, through the port's buffers and the gate that
+# closes span_valid at a core reset
 proc lane_pin_of {bterm} {
   set search [list [$bterm getNet]]
   for {set depth 0} {$depth < 40 && [llength $search]} {incr depth} {
@@ -224,7 +225,7 @@ proc lane_pin_of {bterm} {
         if {[$master getName] eq "ebe_lane"} {
           return $iterm
         }
-        if {[regexp {^(BUF|HB)} [$master getName]]} {
+        if {[regexp {^(BUF|HB|AND)} [$master getName]]} {
           foreach other [$inst getITerms] {
             if {[$other getSigType] eq "SIGNAL" && [$other getNet] ne "NULL" && [$other getNet] ne $net} {
               lappend further [$other getNet]

@@ -9,6 +9,24 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 
+# Ports on a lane's span net, or behind the gate that closes span_valid at a
+# core reset
+proc span_ports_of {net} {
+  set ports [$net getBTerms]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || [[$inst getMaster] getName] eq "ebe_lane"} {
+      continue
+    }
+    foreach other [$inst getITerms] {
+      if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+        lappend ports {*}[[$other getNet] getBTerms]
+      }
+    }
+  }
+  return $ports
+}
+
 # Place the span ports over the lanes
 set span_ports 0
 foreach inst [$block getInsts] {
@@ -23,7 +41,7 @@ foreach inst [$block getInsts] {
     }
     set box [$iterm getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    foreach bterm [$net getBTerms] {
+    foreach bterm [span_ports_of $net] {
       place_pin -pin_name [$bterm getName] -layer M5 -location [list $x [expr {double($edge) / $dbu}]] \
         -pin_size {0.024 0.384} -force_to_die_boundary
       incr span_ports

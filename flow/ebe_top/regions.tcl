@@ -92,7 +92,8 @@ foreach entry $lanes {
   }
   foreach iterm [$lane getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} {
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] ||
+        [string match span_* [[$iterm getMTerm] getName]]} {
       continue
     }
     set box [$iterm getBBox]
@@ -170,6 +171,29 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Seed each span port's gate, found by name and by the port it drives
+# The gate closes span_valid at a core reset and must stand between the
+# lane's span pins and the port, in the margin at the die edge, so it gets
+# a region of its own there.
+foreach inst [$block getInsts] {
+  if {[dict exists $group_of $inst] || [[$inst getMaster] getType] ne "CORE"} {
+    continue
+  }
+  if {[regexp {^g_span_gate\[(\d+)\]} [plain_name $inst] -> index]} {
+    dict set group_of $inst port_$index
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      foreach bterm [[$iterm getNet] getBTerms] {
+        if {[regexp {^span_valid\[(\d+)\]$} [$bterm getName] -> index]} {
+          dict set group_of $inst port_$index
+        }
+      }
+    }
+  }
+}
+
 # Let each lane vote for its own column, so that logic between a stage and
 # a lane's pins stays in the lane's column. Lanes join no group.
 foreach entry $lanes {
@@ -236,6 +260,16 @@ if {[llength $free]} {
 }
 foreach inst $free {
   dict set group_of $inst west
+}
+set port_members [dict create]
+dict for {inst group} $group_of {
+  if {[string match port_* $group]} {
+    dict lappend port_members $group $inst
+    dict unset group_of $inst
+  }
+}
+if {[dict size $port_members] != [llength $lanes]} {
+  utl::error FLW 7119 "Found the gates of [dict size $port_members] span ports, for [llength $lanes] lanes."
 }
 
 # Limit the cell density beside the M5 straps
@@ -365,4 +399,30 @@ foreach group $groups box $boxes {
   set used [expr {100.0 * [dict get $area $group] / (double($high - $low) * $spine_height)}]
   utl::info FLW 7112 [format "Region %s: %d cells in %.1f to %.1f um, %.0f%% full" $name \
     [llength [dict get $members $group]] [expr {double($low) / $dbu}] [expr {double($high) / $dbu}] $used]
+}
+
+# Give each span port's gate a region in the die-edge margin, 4 um either
+# side of the lane's span_valid pin
+set port_reach [expr {round(4.0 * $dbu)}]
+foreach entry $lanes {
+  lassign $entry index lane
+  set pin [[$lane findITerm span_valid] getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set lane_box [$lane getBBox]
+  if {[$lane getOrient] eq "R0"} {
+    set low [$lane_box yMax]
+    set high [$core yMax]
+  } else {
+    set low [$core yMin]
+    set high [$lane_box yMin]
+  }
+  set region [odb::dbRegion_create $block port_$index]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {max([$core xMin], $x - $port_reach)}] $low [expr {min([$core xMax], $x + $port_reach)}] $high
+  set dbgroup [odb::dbGroup_create $region port_$index]
+  foreach inst [dict get $port_members port_$index] {
+    $dbgroup addInst $inst
+  }
+  utl::info FLW 7118 [format "Region port_%d: %d cells at x %.1f um, y %.1f to %.1f um" $index \
+    [llength [dict get $port_members port_$index]] [expr {double($x) / $dbu}] [expr {double($low) / $dbu}] [expr {double($high) / $dbu}]]
 }

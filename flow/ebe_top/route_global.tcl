@@ -11,9 +11,11 @@ set_global_routing_layer_adjustment M2 0.10
 set_global_routing_layer_adjustment M4 0.05
 set_global_routing_layer_adjustment M6 0.10
 
-# Route the clock trees' inner nets on M5 to M7
-# The clock gates of a column's lane FIFO stand together in the spine, and
-# their subtrees' inner nets crossed its M4 beside them, which overflowed
-# one M4 edge there by a track. Leaf nets stay on the signal layers, where
-# the registers' pins are.
-set_routing_layers -signal M2-M7 -clock M5-M7
+# Route the clock trees' inner nets on M4 to M7
+# The clock gates of a column's lane FIFO stand together in the spine. With
+# their inner nets on M5 to M7, M6 was their one horizontal layer, and M6
+# edges beside lane 4's FIFO clock gates ended 3 to 15 tracks over, each
+# with free tracks, as the span ports' gates moved the placement a little.
+# With M4 open to them as well, both grades end with no overflow. Leaf nets
+# stay on the signal layers, where the registers' pins are.
+set_routing_layers -signal M2-M7 -clock M4-M7
