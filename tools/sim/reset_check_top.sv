@@ -207,6 +207,22 @@ module reset_check_top;
     $error("burst: %s", message);
   endtask
 
+  // Check that the bridge's start changes only on hclk edges
+  // start is the request flop's D input and the enable of the gate that loads the request word. A change
+  // between edges, as an hresetn assertion could make, lets the two take different values at the next edge.
+  realtime hclk_rise = -1.0;
+
+  always @(posedge hclk) begin
+    hclk_rise = $realtime;
+  end
+
+  always @(dut.u_bridge.start) begin
+    if (hclk_rise >= 0.0 && $realtime != hclk_rise) begin
+      burst_error($sformatf("the bridge's start went to %b at %0.3f ns, %0.3f ns after a rising hclk edge, with hresetn %b",
+                            dut.u_bridge.start, $realtime, $realtime - hclk_rise, hresetn));
+    end
+  end
+
   // Step to just after a rising edge of either clock
   task automatic step();
     @(posedge clk);
@@ -345,6 +361,31 @@ module reset_check_top;
     if (irq !== 1'b1) begin
       burst_error("a deadline miss of lane 7 did not raise irq");
     end
+
+    // Assert hresetn between hclk edges as the bridge's request for a core read starts
+    hsel = 1'b1;
+    haddr = ADDRESS_LANE0_LINES;
+    htrans = 2'b10;
+    hwrite = 1'b0;
+    hsize = 3'd2;
+    hstep();
+    hsel = 1'b0;
+    htrans = 2'b00;
+    @(negedge hclk);
+    #(HCLK_PERIOD / 8.0);
+    $display("burst: hresetn falls at %0.3f ns, in the first data-phase cycle of a lane 0 LINES read, with the bridge's start %b",
+             $realtime, dut.u_bridge.start);
+    if (dut.u_bridge.start !== 1'b1) begin
+      burst_error("the bridge's start is not high in the read's first data-phase cycle");
+    end
+    hresetn = 1'b0;
+    repeat (HRESET_CYCLES) hstep();
+    hresetn = 1'b1;
+    transfer(ADDRESS_LANE0_LINES, 1'b0, 3'd2, '0, response, rdata);
+    if (response !== 1'b0) begin
+      burst_error("lane 0 LINES read after the AHB reset ends with ERROR");
+    end
+    $display("burst: lane 0 LINES read after the AHB reset done at hclk edge %0d", hrun_edges);
 
     // Run on idle to the end
     while (run_edges < RUN_CYCLES) begin
