@@ -749,3 +749,21 @@ overflow of a few trial global routes of the placed top.
      -
      -
      - 1.5 GHz levels within 0.2 ps of sign-off, the grade's within 0.8 ps
+   * - ``reset_ports``, the mended top placed and routed again
+     - top, top 1.6 GHz
+     - route
+     - +20.8; +19.5 (1.6 GHz)
+     - 0
+     - +7.2 at FF; +3.2 at FF
+     - 0
+     - 0
+     - routed timing check of the flow
+   * - ``reset_ports``, ``make release`` of f8bd5d4, stopped after the base revision
+     - lane, top
+     - PASS (lane); FAIL (top, record only)
+     - +20.8 (base top)
+     - 0
+     - +7.2 at FF (base top)
+     - 0
+     - 0
+     - 48,995 top cells, drop 1.27%

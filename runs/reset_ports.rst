@@ -1,0 +1,124 @@
+Top: the ports at a core reset, and hresetn at the bridge
+=========================================================
+
+The top bench's ``resets`` and ``deadline`` runs failed on the RTL of release 1.2 once the bench judged the ports from the second edge of every core reset. Edges are counted from the first ``clk`` edge that samples ``rst_n`` low. With a pulse of 3.1 periods (``rst_n`` falling half a period before edge 0 and rising 0.6 of a period after edge 2), ``rec_ready`` was still high at edges 2 and 3, the beat taken at edge 3 was cleared from the ingress skid with the stretched reset, and the lanes of the last column offered spans up to edge 8 for lines that the reset discards. A mid-cycle ``hresetn`` assertion made the bridge's ``start`` fall between ``hclk`` edges.
+
+Cause
+-----
+
+``rec_ready`` was a register of the record ingress cleared by the stretched reset, one register behind the synchronizer, so it fell at edge 3 and was still high there. A lane's span registers are cleared through the synchronizer, the stretched reset, one register for each column to the west, the lane's pin copy and the lane's own reset register, so the ``span_valid`` of column ``c`` fell at edge 5 + ``c``. The slave formed ``start`` with a term of the raw ``hresetn``. ``start`` is the request flop's D input and, on another path, the enable of the request word's clock gate, so an assertion between edges could set the request while the gate kept the previous access's word, which the core side would then run again.
+
+Bench lines on the release 1.2 RTL (``+test=resets``, 43 errors, BENCH FAIL)::
+
+    ERROR cycle 24769: the bridge's start went to 0 at 16496.420 ns, 0.625 ns after the last rising hclk edge, with hresetn 0
+    ERROR cycle 26264: in reset: rec_ready 1, span_valid 10101010
+    ERROR cycle 26270: in reset: rec_ready 0, span_valid 10001000
+    ERROR cycle 26398: lane 0 span 1151: expected span 256.0 to 512.0 class 1 (208000400000), seen line end 7 (800038000000)
+
+Fix
+---
+
+- ``rec_ready`` is the ingress's ready register gated by the core reset synchronizer's output, so it is low from edge 2.
+- Each lane's ``span_valid`` is gated in the top by a synchronizer of its own beside the span port and by a register that reopens the port only after the lane's column reset has fallen and risen again. A register of the column is the nearest point that knows the lane has been reset: the first trial took ``core_busy`` from the west end instead, and placed timing found that path 312.3 ps short of a cycle to lane 7.
+- ``start`` comes from ``hclk`` registers alone.
+
+With this RTL the ``resets`` and ``deadline`` runs pass at 8 lanes, and with cases generated for 5 lanes (``-G LANES=5``).
+
+Layout
+------
+
+The span ports' gates must stand between the lane's span pins and the port, in the 4 um margin at the die edge. Each gets a placement region there, 4 um either side of the lane's ``span_valid`` pin (11 cells a lane). The top was placed and routed again at both grades on the unchanged lane views. Global routing had little room beside lane 4's FIFO clock gates, where the gated clocks' inner nets ran on M6, their only horizontal layer. Each attempt was judged at global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - 1.5 GHz overflow
+     - 1.6 GHz overflow
+     - Result
+   * - Gates without a region
+     - 3 tracks (M6, x 90 to 92 um)
+     - 0
+     - The 32 registers went into the spine between the columns' regions. Not kept.
+   * - The same, M6 keeps back 5% of its tracks, not 10%
+     - 3 tracks, the same edges
+     - not run
+     - M6's resource rose by 0.2%. Reverted.
+   * - Gates in their margin regions
+     - 0
+     - 15 tracks (M6, x 92 to 106 um)
+     - Kept, with one of the two below
+   * - Spine regions filled to 75%, not 80% (scratch build)
+     - 0, FF hold +1.9 ps
+     - 0, FF hold +3.7 ps
+     - Not kept
+   * - Clock inner nets on M4 to M7, not M5 to M7 (scratch build)
+     - 0, setup +20.8 ps, FF hold +7.2 ps
+     - 0, setup +19.5 ps, FF hold +3.2 ps
+     - Kept
+
+The inner clock nets had left M4 when a track of M4 overflowed beside the FIFO clock gates (``top_overflow``), before the spine's strap bands and wider regions spread that logic. With those in place M4 takes them again without overflow.
+
+A failed check used to pass when make ran again: the route check writes its report as it runs, make kept the report of the failed run, and the next ``make top-final`` of the same layout returned success. The Makefile now deletes a target whose recipe failed (``.DELETE_ON_ERROR``), and the 1.6 GHz top's failed route check above was deleted so.
+
+The four-state reset check now asserts ``hresetn`` a quarter period before an ``hclk`` edge, in the first data-phase cycle of a core read, and fails if the bridge's ``start`` changes other than on a rising ``hclk`` edge. On a copy of the slave that forms ``start`` with ``hresetn`` it failed::
+
+    ERROR: tools/sim/reset_check_top.sv:207: burst: the bridge's start went to 0 at 85.326 ns, 0.781 ns after a rising hclk edge, with hresetn 0
+
+The top bench first probed ``start`` itself and overrode the top's ``LANES`` for runs at 5 lanes. The sign-off's design check failed both (``bench/parameters``, ``bench/inside``) in the first release run, of b5619fc, which was stopped there. The bench now reaches the design through its ports only, and the 5-lane runs were made once by hand, on cases generated for 5 lanes and a copy of the bench with ``LANES`` set to 5. They are not part of any make target.
+
+Sign-off
+--------
+
+``make release NUM_CORES=14`` from a clean clone of f8bd5d4, with the locked limits beside it, ran from 01:02 to 02:52 UTC on 2026-12-25 and was stopped after the base revision, since the changed revision and the grade would have run past the session's time. The clone's layouts are the same, byte for byte in their DEFs, as this checkout's build (1.5 GHz top a6d1fbeb..., 1.6 GHz top a54f9fae..., 1.6 GHz lane 77cde0b7...), from which runs/top_route.png and runs/top_route_1600.png were drawn.
+
+.. code-block:: text
+
+   == base
+   SIGNOFF PASS ebe_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   FAIL  record       17 of 19 items passed, 0 s
+           fail excepted_endpoints: 33458, recorded as 33330 (within 0.02)
+           fail wire_length_um: 3.7906e+05, recorded as 3.7009e+05 (within 7.4e+03)
+   SIGNOFF FAIL ebe_top (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
+   ir_split: pass
+   flat_timing: pass
+   scan_shift: lane clk 7736 scan flops, 4 chains of 1934, PASS; top clk 72596 and hclk 131 scan flops, PASS
+   eqcheck: ebe_lane: PASS in 35 s
+   eqcheck: ebe_top: PASS in 19 s
+   reset check: ebe_lane PASS, ebe_top PASS
+   signoff: base revision failed; signoff run signoff/ebe_top.toml -j 14 --release
+
+Every other check of the base top passed with the release bars, crossings (10 items, the span ports' synchronizers among them), coverage, mutants (29 of 30 and 20 of 20) and DRC among them. The top's run took 71 minutes, 53 of them in DRC, against 23 to 26 in release 1.2, with the grade's layout running beside it for its last 20 minutes. The record's two figures were renewed by ``signoff run signoff/ebe_top.toml --only routing,exceptions --record`` on the same layout, and the whole run with the renewed record was not repeated.
+
+.. list-table:: The base top, before (release 1.2) and after
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - f8bd5d4
+   * - Setup at SS, worst (ps)
+     - +23.0
+     - +20.8
+   * - Hold at FF, worst (ps)
+     - +3.3
+     - +7.2
+   * - Power (mW)
+     - 526.25
+     - 526.68
+   * - Placed cells of the top
+     - 47,032
+     - 48,995
+   * - Drop split, VDD and VSS (lane + top)
+     - 1.183% and 1.153%
+     - 1.272% and 1.181%
+   * - Flat timing, setup at SS and hold at FF (ps)
+     - +23.6 and +5.5
+     - +21.5 and +7.2
+   * - Columns against their lanes, SS and FF (ps)
+     - 0.0 to +4.0 and -1.1 to +3.4
+     - -1.2 to +3.8 and -1.0 to +0.4
+   * - Wire length (um)
+     - 370,086
+     - 379,057
+
+Not run in this session: the changed revision's sign-off (the lane ECO, the top streamed with the ECO lane and timed on its views, both whole runs and every script), the 1.6 GHz grade's sign-off runs and scripts, their record rows, and ``make handoff``. The 1.6 GHz top's figures in the layout table come from the flow's routed timing check alone.

@@ -8,9 +8,29 @@ The routed lane, 168.3 um wide: the seven SRAMs (outlined in red) along the nort
 
 ## Release status
 
-Release 1.2 is declared at commit 900bf32 (record `release_1_2`). `make release NUM_CORES=14` and then `make handoff NUM_CORES=14` from one clean clone of that commit, with the locked limits beside it, gave SIGNOFF PASS with the release bars at `ebe_lane` and `ebe_top` of the base revision, at both levels of the changed revision, and at `ebe_lane_1600` and `ebe_top_1600` of the 1.6 GHz grade; every project script passed for each, and every delivered constraints file read back clean (05:37 to 08:44 UTC on 2026-12-24). Nothing failed and nothing was run twice. The commits after 900bf32 change only documents and records (this file, doc/ and runs/). The figures below come from that run unless a row names another record.
+Release 1.2 is the last declared release, at commit 900bf32 (record `release_1_2`). Its top has three faults at a reset, in both revisions and at both grades: after a legal 3-cycle `rst_n` pulse a beat taken at the first edge with `rst_n` high was lost, the lanes offered spans of discarded lines after `rst_n` rose, and an `hresetn` assertion between `hclk` edges could make the bridge run the previous core access again. The commits after it mend the top's RTL, lay the top out again at both grades and sign it off in part, so no new release is declared. The state below is that of commit f8bd5d4 (record `reset_ports`).
 
-Earlier releases: 1.1 at 2934e8f (record `release_1_1`) and 1.0 at 51c87b6 (record `release_1_0`). To rebuild a release, clone the repository, check out its commit, make `build/` empty (or a link to an empty folder), and run `make release NUM_CORES=14`, then `make handoff NUM_CORES=14`; the locked limits must be where `signoff run` looks for them. For release 1.1 that is `git checkout 2934e8f`, for release 1.0 `git checkout 51c87b6`; each commit's README names the tools and the records of its own release. Release 1.0's hand-off writes no plain SDC and reads nothing back (added in 1.1), and neither older release builds the 1.6 GHz grade. These older releases were not rebuilt in this release's run.
+### Changes since release 1.2
+
+| Change | Reason | Record |
+|---|---|---|
+| `rec_ready` is gated by the core reset synchronizer's output, each `span_valid` by a synchronizer beside its port and a register that reopens the port after the lane's column reset, and the slave's `start` no longer holds a term of `hresetn`. The Interface page (Resets) gives the edge from which the ports are low | The top bench's resets and deadline runs failed on the 1.2 RTL: `rec_ready` high at edges 2 and 3 of a reset, spans up to edge 8, the beat of edge 3 lost, `start` falling between `hclk` edges | `reset_ports` |
+| The span ports' gates have placement regions in the die-edge margin at their lanes' `span_valid` pins, and the clock's inner nets may use M4 | Left free, the gates' registers were placed in the spine; with the inner clock nets on M5 to M7, M6 beside lane 4's FIFO clock gates overflowed by 3 to 15 tracks | `reset_ports` |
+| The top bench streams beats through a 3-cycle `rst_n` pulse, judges the ports low from edge 2 of every reset, and asserts `hresetn` in mid-cycle as a core read starts; the four-state reset check fails if the bridge's `start` changes between `hclk` edges | The faults above, each caught on the 1.2 RTL | `reset_ports` |
+| CI runs the coverage check at both levels and in the changed revision's bench step | Coverage was judged only outside CI since the RTL freeze | below |
+| A failed make target is deleted | A failed check's report passed as up to date when make ran again on the same inputs | `reset_ports` |
+| The Interface page, the specification and the integration notes state the access times, the reset outcomes and the rules that a verifier had to guess | Sentences that the design does not do | |
+
+The lanes' RTL, layouts and views, and the lane ECO, are unchanged. The top's RTL has changed since the freeze at 8071c66 only in commit d364a59, for the failing bench runs above.
+
+### State of the mended top
+
+`make release NUM_CORES=14` ran from a clean clone of f8bd5d4, with the locked limits beside it, from 01:02 to 02:52 UTC on 2026-12-25, and was stopped after the base revision, so that the session could end within its time. A clone's layouts equal byte for byte those of this checkout's build (both tops and the grade's lane and top), from which the pictures below were drawn.
+
+- Base lane: SIGNOFF PASS with the release bars (29 checks), as in release 1.2 (its layout is the same).
+- Base top: 29 of 30 checks passed with the release bars, and `record` failed, because two figures moved with the new layout (wire length 379,057 um against 370,086 recorded, excepted endpoints 33,458 against 33,330). The record was renewed from a run of those two checks on the same layout, and the whole run with the new record was not repeated, so the base top is not signed off. Setup +20.8 ps at SS, hold +7.2 ps at FF, 526.7 mW, 48,995 placed cells.
+- Base scripts in that run: every one passed. The drop split is VDD 0.188% + 1.084% = 1.272% and VSS 0.191% + 0.990% = 1.181%; flat timing +21.5 ps setup at SS and +7.2 ps hold at FF, with the columns -1.2 to +3.8 ps (SS) and -1.0 to +0.4 ps (FF) from their lanes; scan shift of every chain (top clk 72,596 and hclk 131 flops); both routed netlists proved equal to the RTL; the reset check.
+- Changed revision and 1.6 GHz grade: not signed off in this session. The grade's top was placed and routed again (routed timing of the flow: setup +19.5 ps at SS, hold +3.2 ps at FF, no global-route overflow), and the changed revision's top is the base top, which its sign-off streams with the ECO lane and times on the ECO lane's views. Neither whole run, their record rows nor `make handoff` was run.
 
 ### Changes in release 1.2 (since release 1.1)
 
@@ -79,7 +99,7 @@ signoff/pending is empty.
 
 ![Routed top, 1.6 GHz](runs/top_route_1600.png)
 
-The routed tops of release 1.2 at 1.5 GHz and 1.6 GHz (706.4 um wide): eight lanes in two rows of four, the spine between them with its column stages and lane FIFOs, the AHB-Lite slave and record ingress at the west end. The 1.6 GHz lane is in runs/lane_route_1600.png.
+The routed tops of f8bd5d4 at 1.5 GHz and 1.6 GHz (706.4 um wide): eight lanes in two rows of four, the spine between them with its column stages and lane FIFOs, the AHB-Lite slave and record ingress at the west end, and each lane's span port gate in the die-edge margin at its span pins. The release 1.2 tops are in that commit's runs/. The 1.6 GHz lane is in runs/lane_route_1600.png.
 
 ## Using the repository
 
@@ -89,7 +109,7 @@ You need the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, Y
 
 | Command | Result |
 |---|---|
-| `make ci` | The test command (about 30 minutes): benches, coverage and mutants of both levels, the changed revision's benches and coverage, the lane's flow through routing and views, the read-back of the lane's hand-off constraints, the lane ECO on that layout, the lane's scan shift and equivalence, the reset check, the top's flow through routing and its equivalence, early sign-off of both levels, and beside them the 1.6 GHz grade's lane and top flows through routing with their early sign-off. It ends with a line `N passed, N failed`. |
+| `make ci` | The test command (51 minutes on a clean clone of f8bd5d4 on this machine, most of it in the 1.5 GHz layout chain; the function checks with coverage took 22): benches, coverage and mutants of both levels, the changed revision's benches and coverage, the lane's flow through routing and views, the read-back of the lane's hand-off constraints, the lane ECO on that layout, the lane's scan shift and equivalence, the reset check, the top's flow through routing and its equivalence, early sign-off of both levels, and beside them the 1.6 GHz grade's lane and top flows through routing with their early sign-off. It ends with a line `N passed, N failed`. |
 | `make lane-place`, `lane-cts`, `lane-route`, `lane-final`, `lane-views` | The lane's flow, one stage at a time, each saved in build/ebe_lane |
 | `make top-place`, `top-cts`, `top-final`, `top-early-placed` | The top's flow on the lane's views |
 | `make reset-check`, `make lane-equivalence`, `make top-scan-shift` | The four-state reset check, the equivalence of a level's last netlist and its scan shift simulation |
