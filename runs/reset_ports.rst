@@ -122,3 +122,8 @@ Every other check of the base top passed with the release bars, crossings (10 it
      - 379,057
 
 Not run in this session: the changed revision's sign-off (the lane ECO, the top streamed with the ECO lane and timed on its views, both whole runs and every script), the 1.6 GHz grade's sign-off runs and scripts, their record rows, and ``make handoff``. The 1.6 GHz top's figures in the layout table come from the flow's routed timing check alone.
+
+CI
+--
+
+``.ci/run`` on a clean clone of f8bd5d4 with an empty HOME, after the release run: 21 passed, 0 failed, in 3,043 s. The function checks with coverage took 1,321 s (the top, 4 cores) beside 445 s and 300 s (the lane and the changed revision's benches, 2 cores), and the 1.5 GHz layout chain, 3,033 s on 5 cores, set the length. On this machine the base top's whole sign-off run took 71 minutes, against 23 to 26 in release 1.2's run.

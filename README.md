@@ -8,7 +8,7 @@ The routed lane, 168.3 um wide: the seven SRAMs (outlined in red) along the nort
 
 ## Release status
 
-Release 1.2 is the last declared release, at commit 900bf32 (record `release_1_2`). Its top has three faults at a reset, in both revisions and at both grades: after a legal 3-cycle `rst_n` pulse a beat taken at the first edge with `rst_n` high was lost, the lanes offered spans of discarded lines after `rst_n` rose, and an `hresetn` assertion between `hclk` edges could make the bridge run the previous core access again. The commits after it mend the top's RTL, lay the top out again at both grades and sign it off in part, so no new release is declared. The state below is that of commit f8bd5d4 (record `reset_ports`).
+Release 1.2 is the last declared release, at commit 900bf32 (record `release_1_2`). Its top has three faults at a reset, in both revisions and at both grades: after a legal 3-cycle `rst_n` pulse a beat taken at the first edge with `rst_n` high was lost, the lanes offered spans of discarded lines after `rst_n` rose, and an `hresetn` assertion between `hclk` edges could make the bridge run the previous core access again. The commits after it mend the top's RTL, lay the top out again at both grades and sign it off in part, so no new release is declared. The state below is that of commit f8bd5d4 (record `reset_ports`), and the commits after it change only documents and records.
 
 ### Changes since release 1.2
 
@@ -25,7 +25,7 @@ The lanes' RTL, layouts and views, and the lane ECO, are unchanged. The top's RT
 
 ### State of the mended top
 
-`make release NUM_CORES=14` ran from a clean clone of f8bd5d4, with the locked limits beside it, from 01:02 to 02:52 UTC on 2026-12-25, and was stopped after the base revision, so that the session could end within its time. A clone's layouts equal byte for byte those of this checkout's build (both tops and the grade's lane and top), from which the pictures below were drawn.
+`make release NUM_CORES=14` ran from a clean clone of f8bd5d4, with the locked limits beside it, from 01:02 to 02:52 UTC on 2026-12-25, and was stopped after the base revision. A clone's layouts equal byte for byte those of this checkout's build (both tops and the grade's lane and top), from which the pictures below were drawn.
 
 - Base lane: SIGNOFF PASS with the release bars (29 checks), as in release 1.2 (its layout is the same).
 - Base top: 29 of 30 checks passed with the release bars, and `record` failed, because two figures moved with the new layout (wire length 379,057 um against 370,086 recorded, excepted endpoints 33,458 against 33,330). The record was renewed from a run of those two checks on the same layout, and the whole run with the new record was not repeated, so the base top is not signed off. Setup +20.8 ps at SS, hold +7.2 ps at FF, 526.7 mW, 48,995 placed cells.
