@@ -59,7 +59,7 @@ ebe_top_1600,bench_cycles,34520
 ebe_top_1600,cell_area_um2,7892.91
 ebe_top_1600,core_area_um2,142804
 ebe_top_1600,die_area_um2,144768
-ebe_top_1600,excepted_endpoints,33330
+ebe_top_1600,excepted_endpoints,33458
 ebe_top_1600,exceptions,17
 ebe_top_1600,hold_slack_ns,0.00369
 ebe_top_1600,max_delays_ns,10.625
@@ -68,4 +68,4 @@ ebe_top_1600,power_mw,561.249
 ebe_top_1600,setup_slack_ns,0.02422
 ebe_top_1600,synth_cells,22594
 ebe_top_1600,timed_endpoints,56782
-ebe_top_1600,wire_length_um,372196
+ebe_top_1600,wire_length_um,381506
