@@ -25,7 +25,7 @@ ebe_top,bench_cycles,34530
 ebe_top,cell_area_um2,7636.92
 ebe_top,core_area_um2,142804
 ebe_top,die_area_um2,144768
-ebe_top,excepted_endpoints,33330
+ebe_top,excepted_endpoints,33458
 ebe_top,exceptions,17
 ebe_top,hold_slack_ns,0.007055
 ebe_top,max_delays_ns,10.6667
@@ -34,4 +34,4 @@ ebe_top,power_mw,526.196
 ebe_top,setup_slack_ns,0.01289
 ebe_top,synth_cells,22634
 ebe_top,timed_endpoints,56782
-ebe_top,wire_length_um,370086
+ebe_top,wire_length_um,379057
