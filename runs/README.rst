@@ -8,6 +8,10 @@ and FF. Hold, routing overflow and DRC are not measured before the tree and
 the router, so those columns stay empty for earlier runs, but for the
 overflow of a few trial global routes of the placed top.
 
+The records quote each step's result line, shortened where a step's own
+log line is long: the equivalence step's lines give the level, the verdict
+and the proof's time.
+
 .. list-table::
    :header-rows: 1
 

@@ -38,8 +38,8 @@ Third release run
    ir_split: pass
    flat_timing: pass
    scan_shift: lane 4 chains of 1,934 flops PASS; top clk 72,564 and hclk 131 scan flops PASS
-   eqcheck: ebe_lane: PASS in 13 s
-   eqcheck: ebe_top: PASS in 8 s
+   equivalence: ebe_lane: PASS in 13 s
+   equivalence: ebe_top: PASS in 8 s
    reset check: ebe_lane PASS, ebe_top PASS
    signoff: base revision, every step passed
    == changed
@@ -50,8 +50,8 @@ Third release run
    ir_split: pass
    flat_timing: pass
    scan_shift: lane chains of 1,934, 1,938, 1,959 (inverting) and 1,934 flops PASS; top clk 72,796 and hclk 131 scan flops PASS
-   eqcheck: ebe_lane: PASS in 38 s
-   eqcheck: ebe_top: PASS in 26 s
+   equivalence: ebe_lane: PASS in 38 s
+   equivalence: ebe_top: PASS in 26 s
    reset check: ebe_lane PASS, ebe_top PASS
    signoff: changed revision, every step passed
    signoff: both revisions, every step passed
@@ -81,8 +81,8 @@ Second release run
    ir_split: pass
    flat_timing: pass
    scan_shift: lane 4 chains of 1,934 flops PASS; top clk 72,564 and hclk 131 scan flops PASS
-   eqcheck: ebe_lane: PASS in 17 s
-   eqcheck: ebe_top: PASS in 9 s
+   equivalence: ebe_lane: PASS in 17 s
+   equivalence: ebe_top: PASS in 9 s
    reset check: ebe_lane PASS, ebe_top PASS
    signoff: base revision, every step passed
    == changed
@@ -93,8 +93,8 @@ Second release run
    ir_split: pass
    flat_timing: pass
    scan_shift: lane chains of 1,934, 1,938, 1,959 and 1,934 flops PASS; top clk 72,796 and hclk 131 scan flops PASS
-   eqcheck: ebe_lane: PASS in 31 s
-   eqcheck: ebe_top: PASS in 22 s
+   equivalence: ebe_lane: PASS in 31 s
+   equivalence: ebe_top: PASS in 22 s
    reset check: ebe_lane PASS, ebe_top PASS
    signoff: changed revision, every step passed
    signoff: both revisions, every step passed

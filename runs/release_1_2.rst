@@ -13,8 +13,8 @@ Every layout of the run is the same, byte for byte in its DEF, as the layout of 
    ir_split: pass
    flat_timing: pass
    scan_shift: lane 4 chains of 1,934 flops PASS; top 32 lane chains, clk 72,564 and hclk 131 scan flops PASS
-   eqcheck: ebe_lane: PASS in 18 s
-   eqcheck: ebe_top: PASS in 10 s
+   equivalence: ebe_lane: PASS in 18 s
+   equivalence: ebe_top: PASS in 10 s
    reset check: ebe_lane PASS, ebe_top PASS
    signoff: base revision, every step passed
    == changed
@@ -26,8 +26,8 @@ Every layout of the run is the same, byte for byte in its DEF, as the layout of 
    ir_split: pass
    flat_timing: pass
    scan_shift: lane chains of 1,934, 1,938, 1,959 (inverting) and 1,934 flops PASS; top 32 lane chains, clk 72,796 and hclk 131 scan flops PASS
-   eqcheck: ebe_lane: PASS in 34 s
-   eqcheck: ebe_top: PASS in 21 s
+   equivalence: ebe_lane: PASS in 34 s
+   equivalence: ebe_top: PASS in 21 s
    reset check: ebe_lane PASS, ebe_top PASS
    signoff: changed revision, every step passed
    == grade 1600
@@ -37,8 +37,8 @@ Every layout of the run is the same, byte for byte in its DEF, as the layout of 
    ir_split: pass
    flat_timing: pass
    scan_shift: lane 4 chains of 1,934 flops PASS; top 32 lane chains, clk 72,564 and hclk 131 scan flops PASS
-   eqcheck: ebe_lane: PASS in 14 s
-   eqcheck: ebe_top: PASS in 7 s
+   equivalence: ebe_lane: PASS in 14 s
+   equivalence: ebe_top: PASS in 7 s
    reset check: ebe_lane PASS, ebe_top PASS
    signoff: 1.6 GHz grade, every step passed
    signoff: both revisions and the 1.6 GHz grade, every step passed

@@ -83,8 +83,8 @@ Sign-off
    ir_split: pass
    flat_timing: pass
    scan_shift: lane clk 7736 scan flops, 4 chains of 1934, PASS; top clk 72596 and hclk 131 scan flops, PASS
-   eqcheck: ebe_lane: PASS in 35 s
-   eqcheck: ebe_top: PASS in 19 s
+   equivalence: ebe_lane: PASS in 35 s
+   equivalence: ebe_top: PASS in 19 s
    reset check: ebe_lane PASS, ebe_top PASS
    signoff: base revision failed; signoff run signoff/ebe_top.toml -j 14 --release
 
