@@ -771,3 +771,12 @@ and the proof's time.
      - 0
      - 0
      - 48,995 top cells, drop 1.27%
+   * - ``reset_ports``, the remaining runs of f8bd5d4's layouts: the base top again, ``make eco-signoff``, the grade's sign-off steps, ``make handoff``
+     - top; changed lane and top; lane and top 1.6 GHz
+     - PASS (all five runs), every script passed, every read-back passed
+     - +20.8 (base top); +21.5 (changed top); +19.5 (1.6 GHz top)
+     - 0
+     - +7.2 at FF; +7.2 at FF; +3.2 at FF
+     - 0
+     - 0
+     - 48,995 top cells (50,923 at 1.6 GHz), drop 1.27% (1.22%)

@@ -88,7 +88,7 @@ Sign-off
    reset check: ebe_lane PASS, ebe_top PASS
    signoff: base revision failed; signoff run signoff/ebe_top.toml -j 14 --release
 
-Every other check of the base top passed with the release bars, crossings (10 items, the span ports' synchronizers among them), coverage, mutants (29 of 30 and 20 of 20) and DRC among them. The top's run took 71 minutes, 53 of them in DRC, against 23 to 26 in release 1.2, with the grade's layout running beside it for its last 20 minutes. The record's two figures were renewed by ``signoff run signoff/ebe_top.toml --only routing,exceptions --record`` on the same layout, and the whole run with the renewed record was not repeated.
+Every other check of the base top passed with the release bars, crossings (10 items, the span ports' synchronizers among them), coverage, mutants (29 of 30 and 20 of 20) and DRC among them. The top's run took 71 minutes, 53 of them in DRC, against 23 to 26 in release 1.2, with the grade's layout running beside it for its last 20 minutes. The record's two figures were renewed by ``signoff run signoff/ebe_top.toml --only routing,exceptions --record`` on the same layout, and the whole run was made again with the renewed record (below).
 
 .. list-table:: The base top, before (release 1.2) and after
    :header-rows: 1
@@ -121,7 +121,97 @@ Every other check of the base top passed with the release bars, crossings (10 it
      - 370,086
      - 379,057
 
-Not run in this session: the changed revision's sign-off (the lane ECO, the top streamed with the ECO lane and timed on its views, both whole runs and every script), the 1.6 GHz grade's sign-off runs and scripts, their record rows, and ``make handoff``. The 1.6 GHz top's figures in the layout table come from the flow's routed timing check alone.
+Sign-off of every changed level
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The runs that the release run had left out were made on 2026-12-25 from 04:40 to 08:51 UTC, in the two clean clones of f8bd5d4 that had built the layouts (the first with both 1.5 GHz levels, the second with the grade's), each brought to a later commit that changes only documents and records. The layouts were not built again: their DEFs kept the hashes above. One whole sign-off run went at a time, every one with the release bars, and the scripts that read no sign-off run went beside them.
+
+- Record rows. The changed top's and the 1.6 GHz top's wire length and excepted endpoints were renewed as the base top's had been, by ``--only routing,exceptions --record`` on their layouts, the changed top's in the changed revision's own tree (commits 00b8aee and 775c74f). The changed top's two figures equal the base top's (379,057 um and 33,458), since its own wires are the base top's; the grade's are 381,506 um and 33,458.
+- Base top: ``signoff run signoff/ebe_top.toml -j 10 --release`` at 82347a7, from 04:40 to 05:48: SIGNOFF PASS, 30 checks, the record's 19 figures within their bounds. With the base lane's pass and the base scripts of the release run above, every step of ``make base-signoff`` has now passed on this layout.
+- Changed revision: ``make eco-signoff NUM_CORES=12 SIGNOFF_FLAGS=--release`` at 00b8aee, from 05:55 to 07:37. It made the lane ECO and its patch under four hash seeds again, both levels' views and the changed revision's tree, and then every step passed.
+- 1.6 GHz grade: the steps of ``make grade-signoff SIGNOFF_FLAGS=--release``, one by one with the same commands, in the grade's clone at 775c74f. The designs check, both scan shifts, both equivalence proofs and the reset check, which read no sign-off run, ran from 05:33 to 06:08 beside the base top's run; the lane's run from 07:31 to 07:42, the top's from 07:42 to 08:22, then the drop split and flat timing (08:22 to 08:42).
+- Hand-off: ``make handoff HANDOFF_REVISIONS="base changed" NUM_CORES=3`` in the first clone (07:57 to 08:07), and the grade's views and ``make handoff-views HANDOFF_REVISIONS=grade1600`` in the grade's clone (08:44 to 08:51).
+
+.. code-block:: text
+
+   == base (top)
+   SIGNOFF PASS ebe_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   == changed
+   SIGNOFF PASS ebe_lane: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ebe_top: 30 passed; not applicable: lock, antenna, rebuilt, faults
+   ir_split: pass
+   flat_timing: pass
+   scan_shift: lane clk 7765 scan flops, PASS; top clk 72828 and hclk 131 scan flops, PASS
+   equivalence: ebe_lane: PASS in 50 s
+   equivalence: ebe_top: PASS in 29 s
+   reset check: ebe_lane PASS, ebe_top PASS
+   signoff: changed revision, every step passed
+   == grade 1600
+   grade_designs: pass
+   scan_shift: lane clk 7736 scan flops, 4 chains of 1934, PASS; top clk 72596 and hclk 131 scan flops, PASS
+   equivalence: ebe_lane: PASS in 22 s
+   equivalence: ebe_top: PASS in 12 s
+   reset check: ebe_lane PASS, ebe_top PASS
+   SIGNOFF PASS ebe_lane_1600: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ebe_top_1600: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   ir_split: pass
+   flat_timing: pass
+   == make handoff
+   handoff: every read-back passed (base changed)
+   handoff: every read-back passed (grade1600)
+
+The changed revision's runs find no locked limits beside their tree, so their lock check is not applicable, as in release 1.2; the base runs compare the lock. The changed lane's layout and figures are those of release 1.2 (150 cells added, setup +7.5 ps, hold +8.5 ps, 64.48 mW).
+
+.. list-table:: The mended top's sign-off runs
+   :header-rows: 1
+
+   * - Figure
+     - Base top
+     - Changed top
+     - 1.6 GHz top
+   * - Setup at SS, worst (ps)
+     - +20.8
+     - +21.5
+     - +19.5
+   * - Hold at FF, worst (ps)
+     - +7.2
+     - +7.2
+     - +3.2
+   * - Power (mW)
+     - 526.68
+     - 527.63
+     - 561.62
+   * - Placed cells of the top, SLVT
+     - 48,995, none
+     - 48,995, none
+     - 50,923, 2,868 (5.6%)
+   * - Drop split, VDD and VSS (lane + top)
+     - 0.188% + 1.084% = 1.272%; 0.191% + 0.990% = 1.181%
+     - 0.188% + 1.085% = 1.273%; 0.191% + 0.991% = 1.182%
+     - 0.200% + 1.014% = 1.214%; 0.203% + 1.015% = 1.218%
+   * - Flat timing, setup at SS and hold at FF (ps)
+     - +21.5 and +7.2
+     - +7.5 (inside the ECO lane, into ``in_ready``) and +7.2
+     - +16.6 and +2.7
+   * - Columns against their lanes, SS and FF (ps)
+     - -1.2 to +3.8 and -1.0 to +0.4
+     - -1.4 to +3.6 and -1.1 to +0.3
+     - +0.8 to +6.3 and -3.9 to +6.3
+   * - Read-back of the delivered SDC, setup at SS and hold at FF (ps)
+     - +20.19 and +7.16
+     - +21.45 and +7.16
+     - +20.00 and +3.34
+   * - Lane (setup, hold, power)
+     - +10.1, +8.0, 64.35 mW (release run above)
+     - +7.5, +8.5, 64.48 mW
+     - +10.9, +4.9, 68.56 mW
+
+The read-backs differ from the sign-off runs by up to 0.6 ps at the tops (base top +20.19 ps at SS against +20.76, the grade's +20.00 against +19.49) and 0.6 ps at the lanes (the grade's lane +11.50 against +10.9). The delivered constraints' ``hclk`` budgets count from ``u_ahb.state[2]`` at 1.5 GHz, 0.2 ps before the ``hclk`` registers' mean at SS and 0.6 ps after it at FF, and from ``u_ahb.irq_enable[2]`` in the grade, 0.3 ps before the mean at SS and 1.1 ps after it at FF.
+
+Two things went wrong in these runs, and neither changed a layout:
+
+- A ``make handoff`` started in the first clone beside ``make eco-signoff`` raced it on the top's route stamp: both wrote the stamp's new copy, one failed, and make deleted the stamp, so the other began to route the top again. It was stopped 30 s later, before it wrote the routed database that the later stages read; the stamp was written again from the unchanged inputs, ``make top-final`` then found nothing to do, and the top's DEF kept its hash (a6d1fbeb...). The later runs ran one make at a time in each clone.
+- The first ``make handoff`` failed (``missing or empty: build/ebe_top/abstract/ebe_top_tt.lib, build/ebe_top/abstract/ebe_top_ff.lib``): the stopped release run had been killed while it wrote the base top's views, after the slow corner's session had written the LEF, which is the views' make target, so make took the views as made. The LEF was deleted, the three corners' views were written again (26 s), and the hand-off passed. A views run that is killed can leave the same state again; the hand-off's check of its views is what finds it.
 
 CI
 --

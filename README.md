@@ -8,7 +8,7 @@ The routed lane, 168.3 um wide: the seven SRAMs (outlined in red) along the nort
 
 ## Release status
 
-Release 1.2 is the last declared release, at commit 900bf32 (record `release_1_2`). Its top has three faults at a reset, in both revisions and at both grades: after a legal 3-cycle `rst_n` pulse a beat taken at the first edge with `rst_n` high was lost, the lanes offered spans of discarded lines after `rst_n` rose, and an `hresetn` assertion between `hclk` edges could make the bridge run the previous core access again. The commits after it mend the top's RTL, lay the top out again at both grades and sign it off in part, so no new release is declared. The state below is that of commit f8bd5d4 (record `reset_ports`), and the commits after it change only documents and records.
+Release 1.2 is the last declared release, at commit 900bf32 (record `release_1_2`). Its top has three faults at a reset, in both revisions and at both grades: after a legal 3-cycle `rst_n` pulse a beat taken at the first edge with `rst_n` high was lost, the lanes offered spans of discarded lines after `rst_n` rose, and an `hresetn` assertion between `hclk` edges could make the bridge run the previous core access again. The commits after it mend the top's RTL and lay the top out again at both grades, and every level that the mend changed is signed off with the release bars, with every script that the release runs passing. Those runs were not one `make release`, so no new release is declared. The state below is that of commit f8bd5d4 (record `reset_ports`), and the commits after it change only documents and records.
 
 ### Changes since release 1.2
 
@@ -25,12 +25,26 @@ The lanes' RTL, layouts and views, and the lane ECO, are unchanged. The top's RT
 
 ### State of the mended top
 
-`make release NUM_CORES=14` ran from a clean clone of f8bd5d4, with the locked limits beside it, from 01:02 to 02:52 UTC on 2026-12-25, and was stopped after the base revision. A clone's layouts equal byte for byte those of this checkout's build (both tops and the grade's lane and top), from which the pictures below were drawn.
+Every sign-off run below carries the release bars and ends SIGNOFF PASS, on the layouts of f8bd5d4: the three tops were laid out again, and the lanes and the lane ECO are those of release 1.2. The runs were made on 2026-12-25 in two clean clones of f8bd5d4, with the locked limits beside them, whose layouts equal byte for byte those of this checkout's build, from which the pictures below were drawn (record `reset_ports`).
 
-- Base lane: SIGNOFF PASS with the release bars (29 checks), as in release 1.2 (its layout is the same).
-- Base top: 29 of 30 checks passed with the release bars, and `record` failed, because two figures moved with the new layout (wire length 379,057 um against 370,086 recorded, excepted endpoints 33,458 against 33,330). The record was renewed from a run of those two checks on the same layout, and the whole run with the new record was not repeated, so the base top is not signed off. Setup +20.8 ps at SS, hold +7.2 ps at FF, 526.7 mW, 48,995 placed cells.
-- Base scripts in that run: every one passed. The drop split is VDD 0.188% + 1.084% = 1.272% and VSS 0.191% + 0.990% = 1.181%; flat timing +21.5 ps setup at SS and +7.2 ps hold at FF, with the columns -1.2 to +3.8 ps (SS) and -1.0 to +0.4 ps (FF) from their lanes; scan shift of every chain (top clk 72,596 and hclk 131 flops); both routed netlists proved equal to the RTL; the reset check.
-- Changed revision and 1.6 GHz grade: not signed off in this session. The grade's top was placed and routed again (routed timing of the flow: setup +19.5 ps at SS, hold +3.2 ps at FF, no global-route overflow), and the changed revision's top is the base top, which its sign-off streams with the ECO lane and times on the ECO lane's views. Neither whole run, their record rows nor `make handoff` was run.
+- `make release NUM_CORES=14`, from 01:02 to 02:52 UTC, stopped after the base revision: the base lane passed (29 checks) and every base script passed; the base top failed only `record`, on two figures that the new layout moved (wire length 379,057 um against 370,086, excepted endpoints 33,458 against 33,330). Those rows were renewed for all three tops by runs of the two checks with `--record`.
+- The base top's whole run again, at 82347a7: SIGNOFF PASS (30 checks).
+- `make eco-signoff SIGNOFF_FLAGS=--release` at 00b8aee: both levels of the changed revision pass (29 and 30) and every step passed.
+- The steps of `make grade-signoff SIGNOFF_FLAGS=--release`, one by one, at 775c74f: `ebe_lane_1600` and `ebe_top_1600` pass (29 and 30) and every script passed.
+- `make handoff`: base and changed revisions in the first clone, the grade in the second; every delivered SDC read back clean, within 0.6 ps of sign-off.
+
+| Figure | Base top | Changed top | 1.6 GHz top |
+|---|---|---|---|
+| Setup at SS, hold at FF | +20.8 ps, +7.2 ps | +21.5 ps, +7.2 ps | +19.5 ps, +3.2 ps |
+| Flat timing, setup at SS and hold at FF | +21.5 ps, +7.2 ps | +7.5 ps (inside the ECO lane), +7.2 ps | +16.6 ps, +2.7 ps |
+| Columns against their lanes, SS and FF | -1.2 to +3.8 ps, -1.0 to +0.4 ps | -1.4 to +3.6 ps, -1.1 to +0.3 ps | +0.8 to +6.3 ps, -3.9 to +6.3 ps |
+| Power | 526.7 mW | 527.6 mW | 561.6 mW |
+| Placed cells of the top, SLVT | 48,995, none | 48,995, none | 50,923, 5.6% |
+| Static drop, VDD and VSS (lane + top) | 1.272%, 1.181% | 1.273%, 1.182% | 1.214%, 1.218% |
+| Scan, `clk` and `hclk` flops of the top's chains | 72,596 and 131 | 72,828 and 131 | 72,596 and 131 |
+| Wire length of the top | 379,057 um | 379,057 um | 381,506 um |
+
+The lanes' figures are those of release 1.2 (below). The targets table below gives release 1.2's figures; where the mended top differs, this table holds.
 
 ### Changes in release 1.2 (since release 1.1)
 
@@ -85,9 +99,12 @@ The RTL of both revisions and the lane ECO are those of release 1.0, and the 1.5
 What is not signed off, or open:
 
 - Nothing of release 1.2 is open against a limit: all six sign-off runs passed with the release bars, and signoff/pending is empty. Release 1.0 and 1.1 were not rebuilt from their commits in this release's run.
+- The mended top is signed off at every level that changed, but in runs spread over two clones and several commands (above), not in one `make release` and `make handoff` from one clean clone, so no release is declared for it. By the times of these runs, one `make release` and `make handoff` would take about six hours on this machine.
+- The top bench's runs at 5 lanes were made once by hand, on cases generated for 5 lanes and a copy of the bench with `LANES` set to 5; no make target runs them. A `rst_n` pulse shorter than 3 cycles is not allowed, and can leave a span port closed until the next core reset (Interface, Resets).
+- A views run that is killed after its slow corner's session can leave the LEF, the views' make target, with the other corners missing, and make then takes the views as made. It happened once, in the stopped release run; the hand-off's check of its views found it (record `reset_ports`).
 - The base merger loop's winding and width paths from the re-sort's output register keep +55.6 and +37.8 ps at SS, under the 60 ps that the specification keeps for the loop. The changed lane's loop into `in_ready` keeps +7.5 ps, since the late change's select sits in it. The 1.6 GHz grade carries no late change, and its loop is reported (+97.5 ps register to register), not held to the reserve.
 - The top's global route has little room at both grades: the lane FIFOs of columns 1 and 2 are the spine's tightest M2, and small changes to the top move a track or two of overflow between them (`grade_1600`, `top_overflow`). The release layouts end with none.
-- The 1.5 GHz top's hold at FF fell from +7.5 to +3.3 ps with the `hclk` mend, on `span_ready[6]` into lane 6, whose pin now clocks 6.6 ps later (`top_hclk_tree`); flat timing reads +5.5 ps there. It passes, with less margin than before.
+- The 1.5 GHz top's hold at FF fell from +7.5 to +3.3 ps with the `hclk` mend, on `span_ready[6]` into lane 6, whose pin now clocks 6.6 ps later (`top_hclk_tree`); flat timing reads +5.5 ps there. It passes, with less margin than before. The mended 1.5 GHz top's worst hold at FF is +7.2 ps (+7.2 ps flat), and its path was not read apart from that; the thinnest hold is now the 1.6 GHz top's, +3.2 ps at FF (+2.7 ps flat).
 - The SRAMs are the kit's fakeram views, typical only, so every figure that rests on their timing or power is an estimate (Integration notes, Known limits).
 - A capture at the functional clock (at-speed test) is not timed.
 
