@@ -210,7 +210,7 @@ The read-backs differ from the sign-off runs by up to 0.6 ps at the tops (base t
 
 Two things went wrong in these runs, and neither changed a layout:
 
-- A ``make handoff`` started in the first clone beside ``make eco-signoff`` raced it on the top's route stamp: both wrote the stamp's new copy, one failed, and make deleted the stamp, so the other began to route the top again. It was stopped 30 s later, before it wrote the routed database that the later stages read; the stamp was written again from the unchanged inputs, ``make top-final`` then found nothing to do, and the top's DEF kept its hash (a6d1fbeb...). The later runs ran one make at a time in each clone.
+- A ``make handoff`` started in the first clone beside ``make eco-signoff`` raced it on the top's route stamp: both wrote the stamp's new copy, one failed, and make deleted the stamp, so the other began to route the top again. It was stopped 80 s later, in the route stage's hold ECO step, after it had rewritten the global and detailed route databases and before it wrote the stage's result (``5_route.odb``), which is what the later stages read; the stamp was written again from the unchanged inputs, ``make top-final`` then found nothing to do, and the top's DEF kept its hash (a6d1fbeb...). The later runs ran one make at a time in each clone.
 - The first ``make handoff`` failed (``missing or empty: build/ebe_top/abstract/ebe_top_tt.lib, build/ebe_top/abstract/ebe_top_ff.lib``): the stopped release run had been killed while it wrote the base top's views, after the slow corner's session had written the LEF, which is the views' make target, so make took the views as made. The LEF was deleted, the three corners' views were written again (26 s), and the hand-off passed. A views run that is killed can leave the same state again; the hand-off's check of its views is what finds it.
 
 CI
