@@ -21,7 +21,7 @@ Release 1.2 is the last declared release, at commit 900bf32 (record `release_1_2
 | A failed make target is deleted | A failed check's report passed as up to date when make ran again on the same inputs | `reset_ports` |
 | The Interface page, the specification and the integration notes state the access times, the reset outcomes and the rules that a verifier had to guess | Sentences that the design does not do | |
 
-The lanes' RTL, layouts and views, and the lane ECO, are unchanged. The top's routed hold ECO step still runs in its route stage and changed no cell at either grade (0 endpoints within 1.5 ps of hold at FF), so no ECO script or patch has fallen out of use. The top's RTL has changed since the freeze at 8071c66 only in commit d364a59, for the failing bench runs above.
+The lanes' RTL, layouts and views, and the lane ECO, are unchanged. The top's routed hold ECO step still runs in its route stage and changed no cell at either grade (no endpoint had less than 1.5 ps of hold slack at FF), so no ECO script or patch has fallen out of use. The top's RTL has changed since the freeze at 8071c66 only in commit d364a59, for the failing bench runs above.
 
 ### State of the mended top
 
