@@ -217,3 +217,5 @@ CI
 --
 
 ``.ci/run`` on a clean clone of f8bd5d4 with an empty HOME, after the release run: 21 passed, 0 failed, in 3,043 s. The function checks with coverage took 1,321 s (the top, 4 cores) beside 445 s and 300 s (the lane and the changed revision's benches, 2 cores), and the 1.5 GHz layout chain, 3,033 s on 5 cores, set the length. On this machine the base top's whole sign-off run took 71 minutes, against 23 to 26 in release 1.2's run.
+
+``.ci/run`` on a clean clone of 65807aa with an empty HOME, after the sign-off runs above: 21 passed, 0 failed, in 2,806 s (08:52 to 09:39 UTC); the top's function checks with coverage took 1,240 s.
