@@ -109,9 +109,9 @@ A lane takes one crossing per cycle. The RTL is built to the cycle budget below.
 
 The skid buffer is sized to the stepper's credit loop. A credit that the stepper spends when it issues a crossing comes back after the 7 bias stages, the skid's write, the re-sort's read and the credit's return register, about ten cycles later. With 12 credits the loop carries one crossing a cycle with two to spare, and because the bias unit never stalls, no crossing in flight can find the skid full.
 
-The goal is 900 crossings per 1000 cycles under the sustained workload, which the lane and top testbenches send in their workload test. Its lines hold 64 to 256 crossings spread over the whole scan line, two lines in every 64 need a repeat pass, and ``span_ready`` stays high. The top's testbench sends 128 such lines to every lane at once, in bands of 64, with the tiles and records sent as the Integration notes (Sending records) ask. The lane's testbench sends 64 of them to one lane, with both tile banks written ahead.
+The goal is 900 crossings per 1000 cycles under the sustained workload, which the lane and top testbenches send in their workload test. Its lines hold 64 to 256 crossings, at least 160 on average, spread over the whole scan line, two lines in every 64 need a repeat pass, and ``span_ready`` stays high. The top's testbench sends 128 such lines to every lane at once, in bands of 64, with the tiles and records sent as the Integration notes (Sending records) ask. The lane's testbench sends 64 of them to one lane, with both tile banks written ahead.
 
-A line of ``n`` crossings passes the stepper in at most ``n + 8`` cycles. Lines of 160 crossings, the middle of the sustained workload's range of 64 to 256, therefore give at most 1000 × 160 / 168 = 952 crossings per thousand cycles, and lines of 64 give 889. Every pass through the sorting network beyond the first holds the stepper for about the line's length. With lines of 160 crossings, repeat passes on more than about 6% of lines bring the figure below the goal of 900, and a workload of 64-crossing lines alone can miss it even without them. A line of 256 crossings takes at most 264 cycles in the lane, against the 1,024 cycles in which the fill unit writes a line of 16,384 pixels.
+A line of ``n`` crossings passes the stepper in at most ``n + 8`` cycles, and every pass through the sorting network beyond the first holds the stepper for about the line's length. Lines of 160 crossings therefore give at most 1000 × 160 / 168 = 952 crossings per thousand cycles, and 925 with two repeat passes in every 64 lines; repeat passes on more than about 6% of them bring the figure below the goal of 900. Lines of 64 crossings give at most 889 even without repeat passes, so the goal is set for the sustained workload's mix of line lengths, and not for every line length within its range. A line of 256 crossings takes at most 264 cycles in the lane, against the 1,024 cycles in which the fill unit writes a line of 16,384 pixels.
 
 The sort ring holds 512 crossings, two full lines. The stepper sends each line's crossing count ahead of its crossings, and a new line enters the network when the ring has an entry free for each of them. A line that does not fit may also enter once every line ahead of it has passed its check, and each of its crossings then waits for a free entry. The network never waits on a write, and a repeat pass writes its line in place, so the ring cannot deadlock.
 

@@ -135,7 +135,7 @@
  
  # Bench commands
  OP_SETUP = 0x01
-@@ -662,6 +663,7 @@
+@@ -669,6 +670,7 @@
      case.note(1)
      write_bias(case, random_bias(rng, -96, 127))
      case.write(REG_MIN_SPACE, 24)
@@ -143,7 +143,7 @@
      case.write(REG_MIN_WIDTH, 16)
  
      # Tiles for banks that no line holds go in at one record a cycle
-@@ -679,10 +681,11 @@
+@@ -686,10 +688,11 @@
      return case
  
  
@@ -156,7 +156,7 @@
      case.write(REG_MIN_WIDTH, width)
      case.records(random_tiles(rng, lane, 0))
      case.records(random_tiles(rng, lane, 1))
-@@ -1051,8 +1054,8 @@
+@@ -1058,8 +1061,8 @@
          case.write(address, register_pattern(address))
      for address in range(1024):
          case.read(address)
@@ -167,7 +167,7 @@
  
      # Writes while lines are in flight
      case.note(3)
-@@ -1063,16 +1066,18 @@
+@@ -1070,16 +1073,18 @@
          if number % 3 == 2:
              choices = [(rng.randrange(256), rng.randrange(256)) for _ in range(40)]
              choices = [(address, value) for address, value in choices if address & 15 < 12]
@@ -190,7 +190,7 @@
      return case
  
  
-@@ -1099,6 +1104,10 @@
+@@ -1106,6 +1111,10 @@
      case.wait_lines()
      read_status(case)
  
@@ -201,7 +201,7 @@
      # Clear the sticky bits one at a time, and the counts
      case.note(4)
      case.write(REG_STATUS, 1)
-@@ -1205,6 +1214,217 @@
+@@ -1212,6 +1221,217 @@
      return case
  
  
@@ -419,7 +419,7 @@
  LANE_RUNS = [
      ("workload", lane_workload),
      ("backpressure", lane_backpressure),
-@@ -1216,6 +1436,8 @@
+@@ -1223,6 +1443,8 @@
      ("overflow", lane_overflow),
      ("resets", lane_resets),
      ("bands", lane_bands),
@@ -428,7 +428,7 @@
  ]
  
  
-@@ -1298,10 +1520,11 @@
+@@ -1305,10 +1527,11 @@
          case.ahb(True, BROADCAST_WINDOW, address, value & 0xFF)
  
  
@@ -441,7 +441,7 @@
          case.lane_write(lane, REG_MIN_WIDTH, width + 2 * lane)
      case.sync()
      if tiles:
-@@ -1615,9 +1838,9 @@
+@@ -1622,9 +1845,9 @@
      case.note(4)
      case.ahb(True, BROADCAST_WINDOW, REG_MIN_SPACE, 0x2C5)
      case.ahb(True, BROADCAST_WINDOW, 0x47, 0x81)
@@ -453,7 +453,7 @@
              case.lane_read(lane, word)
      case.sync()
  
-@@ -1869,6 +2092,7 @@
+@@ -1876,6 +2099,7 @@
      case.note(2)
      broadcast_bias(case, random_bias(rng, -64, 64))
      case.ahb(True, BROADCAST_WINDOW, REG_MIN_SPACE, 16)
@@ -461,7 +461,7 @@
      case.ahb(True, BROADCAST_WINDOW, REG_MIN_WIDTH, 8)
      case.sync()
      stalled = [lane for lane in range(lanes) if lane % 3 == 0]
-@@ -2008,6 +2232,192 @@
+@@ -2015,6 +2239,192 @@
      return case
  
  
@@ -654,7 +654,7 @@
  TOP_RUNS = [
      ("workload", top_workload),
      ("backpressure", top_backpressure),
-@@ -2019,6 +2429,7 @@
+@@ -2026,6 +2436,7 @@
      ("resets", top_resets),
      ("bands", top_bands),
      ("deadline", top_deadline),

@@ -600,9 +600,13 @@ def workload_lines(rng, lane, lane_model, lines, first_line, repass_lines=2, pla
     return content
 
 
+# Least mean crossings a line of the sustained workload (Specification, Lane pipeline)
+WORKLOAD_MEAN_LEAST = 160
+
+
 def check_workload(lane_model, name, band_lines=None):
-    """The sustained workload's own rules: line lengths, classes and some repeat passes. With band_lines,
-    the lines also cross a band change and hold 2 or 3 repeat-pass lines for every 64."""
+    """The sustained workload's own rules: line lengths and their mean, classes and some repeat passes.
+    With band_lines, the lines also cross a band change and hold 2 or 3 repeat-pass lines for every 64."""
     lines = lane_model.lines_out
     counts = [line.count for line in lines]
     densities = {density for density, _ in lane_model.classes_used}
@@ -610,6 +614,9 @@ def check_workload(lane_model, name, band_lines=None):
     repeats = sum(1 for line in lines if line.passes > 1)
     if len(counts) < 64 or min(counts) < 64 or max(counts) > 256:
         raise ModelError("%s: %d lines of %d to %d crossings" % (name, len(counts), min(counts), max(counts)))
+    if sum(counts) < WORKLOAD_MEAN_LEAST * len(counts):
+        raise ModelError("%s: lines average %.1f crossings, under %d" % (name, sum(counts) / len(counts),
+                                                                          WORKLOAD_MEAN_LEAST))
     if len(densities) != 16 or len(widths) != 16:
         raise ModelError("%s: %d density and %d width codes used" % (name, len(densities), len(widths)))
     if repeats == 0:
@@ -619,8 +626,8 @@ def check_workload(lane_model, name, band_lines=None):
             raise ModelError("%s: %d lines in bands of %d never change band" % (name, len(lines), band_lines))
         if not 2 * len(lines) <= 64 * repeats <= 3 * len(lines):
             raise ModelError("%s: %d repeat-pass lines in %d" % (name, repeats, len(lines)))
-    print("    %s: %d lines of %d to %d crossings, every class used, %d lines with repeat passes"
-          % (name, len(counts), min(counts), max(counts), repeats))
+    print("    %s: %d lines of %d to %d crossings, %.1f on average, every class used, %d lines with repeat passes"
+          % (name, len(counts), min(counts), max(counts), sum(counts) / len(counts), repeats))
 
 
 def write_bias(case, table):
