@@ -76,6 +76,7 @@ help:
 	@echo "make reset-check   four-state simulation of both levels' reset"
 	@echo "make top-hclk-ports  the AHB-Lite ports' slack against the hclk registers' mean; top-hclk-tree lists the tree"
 	@echo "make cycle-check-demo  one added bias stage must stop every lane run at a cycle mismatch"
+	@echo "make workload-check-demo  the case generator must refuse a workload of 96-crossing lines"
 	@echo "GRADE=1600         any of these for the 1.6 GHz grade (levels ebe_lane_1600, ebe_top_1600)"
 	@echo "make grade-signoff the 1.6 GHz grade to GDS, then its whole sign-off runs and scripts"
 	@echo "NUM_CORES=$(NUM_CORES) threads for one level at a time"
@@ -172,6 +173,12 @@ eco-signoff:
 .PHONY: cycle-check-demo
 cycle-check-demo:
 	scripts/cycle_check_demo.sh
+
+# The case generator's sustained-workload rules, shown to refuse a workload
+# of short lines that meets every other rule
+.PHONY: workload-check-demo
+workload-check-demo:
+	$(PYTHON) scripts/workload_check_demo.py
 
 # Formal checks of the lane's surviving mutants
 .PHONY: formal eco-equal-thresholds

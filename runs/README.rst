@@ -780,3 +780,12 @@ and the proof's time.
      - 0
      - 0
      - 48,995 top cells (50,923 at 1.6 GHz), drop 1.27% (1.22%)
+   * - ``workload_mix``, the sustained workload's mean line length
+     - lane and top
+     - case generator, its workload check and a short-line workload
+     -
+     -
+     -
+     -
+     -
+     - lines average 174.8 to 179.9 crossings; the check refuses 96

@@ -126,7 +126,7 @@ You need the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, Y
 
 | Command | Result |
 |---|---|
-| `make ci` | The test command (47 minutes on a clean clone of 65807aa on this machine, most of it in the 1.5 GHz layout chain; the function checks with coverage took 21): benches, coverage and mutants of both levels, the changed revision's benches and coverage, the lane's flow through routing and views, the read-back of the lane's hand-off constraints, the lane ECO on that layout, the lane's scan shift and equivalence, the reset check, the top's flow through routing and its equivalence, early sign-off of both levels, and beside them the 1.6 GHz grade's lane and top flows through routing with their early sign-off. It ends with a line `N passed, N failed`. |
+| `make ci` | The test command (47 minutes on a clean clone of 65807aa on this machine, most of it in the 1.5 GHz layout chain; the function checks with coverage took 21): the case generator's refusal of a short-line workload (`make workload-check-demo`), benches, coverage and mutants of both levels, the changed revision's benches and coverage, the lane's flow through routing and views, the read-back of the lane's hand-off constraints, the lane ECO on that layout, the lane's scan shift and equivalence, the reset check, the top's flow through routing and its equivalence, early sign-off of both levels, and beside them the 1.6 GHz grade's lane and top flows through routing with their early sign-off. It ends with a line `N passed, N failed`. |
 | `make lane-place`, `lane-cts`, `lane-route`, `lane-final`, `lane-views` | The lane's flow, one stage at a time, each saved in build/ebe_lane |
 | `make top-place`, `top-cts`, `top-final`, `top-early-placed` | The top's flow on the lane's views |
 | `make reset-check`, `make lane-equivalence`, `make top-scan-shift` | The four-state reset check, the equivalence of a level's last netlist and its scan shift simulation |
@@ -135,6 +135,7 @@ You need the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, Y
 | `make ir-pieces SUPPLY_PIECES=32` | The top's drop alone with the lane's supply straps cut into 32 pieces |
 | `make formal`, `make eco-equal-thresholds` | The formal checks of the lane's surviving mutants, and the proof of the ECO lane with its solder threshold tied to `MIN_SPACE` against the base lane |
 | `make cycle-check-demo` | The lane bench on an RTL copy with one more pipeline stage, which must fail at a cycle mismatch |
+| `make workload-check-demo` | The case generator's check of the sustained workload (Specification, Lane pipeline) on 64 lines of 96 crossings with two repeat passes, which meet every rule but the least average of 160 crossings and must be refused, and on the lane workload test's lines, which must pass |
 | `make lane-macro-picture` | The routed lane's picture with its SRAMs outlined |
 | `make lane-eco`, `lane-eco-views`, `top-eco-gds`, `top-eco-views`, `eco-tree` | The changed revision: the ECO on a copy of the routed lane, its views, the top streamed and timed on them, and the changed copy of the sources in build/eco_tree |
 | `make signoff` | Both revisions of both levels and the 1.6 GHz grade to GDS, every whole sign-off run and every script above; it fails if any step fails. `make base-signoff` and `make eco-signoff` run one revision each. |
