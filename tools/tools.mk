@@ -102,14 +102,15 @@ define run_routed_timing
 endef
 
 # run_views: database, parasitics, views folder, work folder
-# One session for each corner. The SRAMs have a typical view only.
+# One session for each corner, the slow one last, since it writes the
+# abstract that is the views' make target. The SRAMs have a typical view only.
 TIMING_LIBS_TT = $(foreach flavour,LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(flavour)_TT_nldm_2*.lib*))) \
                  $(SRAM_LIBS)
 VIEW_LIBS_ss = $(TIMING_LIBS)
 VIEW_LIBS_tt = $(TIMING_LIBS_TT)
 VIEW_LIBS_ff = $(TIMING_LIBS_FF)
 define run_views
-	$(foreach corner,ss tt ff,DATABASE='$(1)' SPEF='$(2)' VIEWS='$(3)' WORK='$(4)' SDC='$(FUNC_SDC)' \
+	$(foreach corner,tt ff ss,DATABASE='$(1)' SPEF='$(2)' VIEWS='$(3)' WORK='$(4)' SDC='$(FUNC_SDC)' \
 	  DESIGN='$(LEVEL)' CORNER=$(corner) LIBS='$(VIEW_LIBS_$(corner))' \
 	  $(PNR_EXE) -exit -no_init -no_splash -threads $(NUM_CORES) scripts/write_views.tcl > $(4)/views_$(corner).log 2>&1 \
 	  || { tail -20 $(4)/views_$(corner).log; exit 1; };) true
