@@ -602,10 +602,13 @@ views: $(ABSTRACT)/$(LEVEL).lef
 $(STAMPS)/views.sha: FORCE $(BUILD)/final/$(LEVEL).def $(FUNC_SDC) $(SHIFT_SDC) $(GRADE_FILES) scripts/write_views.tcl
 	$(call stamp,$(ORFS_RESULTS)/6_final.odb $(BUILD)/final/$(LEVEL).spef $(FUNC_SDC) $(SHIFT_SDC) $(GRADE_FILES) scripts/write_views.tcl,$(PNR_VERSION))
 
+# The abstract is written last, so that a run stopped part way leaves no
+# target and the views are made again.
 $(ABSTRACT)/$(LEVEL).lef: $(STAMPS)/views.sha
 	@mkdir -p $(@D) $(BUILD)/views
-	$(call timed,$(call run_views,$(ORFS_RESULTS)/6_final.odb,$(BUILD)/final/$(LEVEL).spef,$(@D),$(BUILD)/views),views)
+	rm -f $@
 	cp $(BUILD)/final/$(LEVEL).v $(BUILD)/final/$(LEVEL).spef $(BUILD)/final/$(LEVEL).gds $(FUNC_SDC) $(SHIFT_SDC) $(@D)/
+	$(call timed,$(call run_views,$(ORFS_RESULTS)/6_final.odb,$(BUILD)/final/$(LEVEL).spef,$(@D),$(BUILD)/views),views)
 
 # Checks at every placement and on the final layout
 # Each reruns when the content of its inputs changes, as the stages do.

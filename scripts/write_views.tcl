@@ -64,8 +64,11 @@ puts [format "write_views: %d registers, mean insertion %.2f ps" $count [expr {$
 write_timing_model -library_name ${design}_$corner -cell_name $design \
   [file join $::env(VIEWS) ${design}_$corner.lib]
 if {$corner eq "ss"} {
+  # The abstract is the views' make target: it is written under another
+  # name and takes its own only when complete, in the last session.
   set lef [file join $::env(VIEWS) $design.lef]
-  write_abstract_lef -bloat_occupied_layers $lef
+  set partial $lef.partial
+  write_abstract_lef -bloat_occupied_layers $partial
 
   # Cut each supply pin strap into pieces of about one top strap pitch
   # The drop analysis above feeds a block's current in at the centre of
@@ -73,7 +76,7 @@ if {$corner eq "ss"} {
   # its middle column, and the top read 6% of drop there. The pieces
   # together cover the same metal.
   set pieces [expr {[info exists ::env(SUPPLY_PIECES)] ? $::env(SUPPLY_PIECES) : 16}]
-  set source [open $lef]
+  set source [open $partial]
   set lines [split [read $source] \n]
   close $source
   set kept {}
@@ -96,8 +99,9 @@ if {$corner eq "ss"} {
       lappend kept $line
     }
   }
-  set target [open $lef w]
+  set target [open $partial w]
   puts -nonewline $target [join $kept \n]
   close $target
+  file rename -force $partial $lef
 }
 puts "write_views: wrote ${design}_$corner.lib"

@@ -101,7 +101,6 @@ What is not signed off, or open:
 - Nothing of release 1.2 is open against a limit: all six sign-off runs passed with the release bars, and signoff/pending is empty. Release 1.0 and 1.1 were not rebuilt from their commits in this release's run.
 - The mended top is signed off at every level that changed, but in runs spread over two clones and several commands (above), not in one `make release` and `make handoff` from one clean clone, so no release is declared for it. By the times of these runs, one `make release` and `make handoff` would take about six hours on this machine.
 - The top bench's runs at 5 lanes were made once by hand, on cases generated for 5 lanes and a copy of the bench with `LANES` set to 5; no make target runs them. A `rst_n` pulse shorter than 3 cycles is not allowed, and can leave a span port closed until the next core reset (Interface, Resets).
-- A views run that is killed after its slow corner's session can leave the LEF, the views' make target, with the other corners missing, and make then takes the views as made. It happened once, in the stopped release run; the hand-off's check of its views found it (record `reset_ports`).
 - The base merger loop's winding and width paths from the re-sort's output register keep +55.6 and +37.8 ps at SS, under the 60 ps that the specification keeps for the loop. The changed lane's loop into `in_ready` keeps +7.5 ps, since the late change's select sits in it. The 1.6 GHz grade carries no late change, and its loop is reported (+97.5 ps register to register), not held to the reserve.
 - The top's global route has little room at both grades: the lane FIFOs of columns 1 and 2 are the spine's tightest M2, and small changes to the top move a track or two of overflow between them (`grade_1600`, `top_overflow`). The release layouts end with none.
 - The 1.5 GHz top's hold at FF fell from +7.5 to +3.3 ps with the `hclk` mend, on `span_ready[6]` into lane 6, whose pin now clocks 6.6 ps later (`top_hclk_tree`); flat timing reads +5.5 ps there. It passes, with less margin than before. The mended 1.5 GHz top's worst hold at FF is +7.2 ps (+7.2 ps flat), and its path was not read apart from that; the thinnest hold is now the 1.6 GHz top's, +3.2 ps at FF (+2.7 ps flat).
