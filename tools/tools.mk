@@ -152,6 +152,12 @@ define run_reset_check
 	$(RESET_CHECK) $(1)
 endef
 
+# The top bench at fewer lanes, in a copy of the sources with cases for them
+TOP_LANES_BENCH ?= tools/sim/run_top_lanes.sh
+define run_top_lanes
+	$(TOP_LANES_BENCH) $(1)
+endef
+
 # Equivalence of a level's netlist to its RTL
 EQUIV_EXE ?= $(PYTHON) tools/eqcheck/run.py
 EQUIV_THREADS ?= 4
