@@ -76,6 +76,7 @@ help:
 	@echo "make reset-check   four-state simulation of both levels' reset"
 	@echo "make top-hclk-ports  the AHB-Lite ports' slack against the hclk registers' mean; top-hclk-tree lists the tree"
 	@echo "make cycle-check-demo  one added bias stage must stop every lane run at a cycle mismatch"
+	@echo "make bench-lanes    every top bench run at BENCH_LANES=5 lanes, in a copy with cases for them"
 	@echo "make workload-check-demo  the case generator must refuse a workload of 96-crossing lines"
 	@echo "GRADE=1600         any of these for the 1.6 GHz grade (levels ebe_lane_1600, ebe_top_1600)"
 	@echo "make grade-signoff the 1.6 GHz grade to GDS, then its whole sign-off runs and scripts"
@@ -179,6 +180,13 @@ cycle-check-demo:
 .PHONY: workload-check-demo
 workload-check-demo:
 	$(PYTHON) scripts/workload_check_demo.py
+
+# Every top bench run at BENCH_LANES lanes, in a copy of the sources under
+# build/top_lanes with cases generated for that many lanes
+BENCH_LANES ?= 5
+.PHONY: bench-lanes
+bench-lanes:
+	$(call run_top_lanes,$(BENCH_LANES))
 
 # Formal checks of the lane's surviving mutants
 .PHONY: formal eco-equal-thresholds

@@ -789,3 +789,12 @@ and the proof's time.
      -
      -
      - lines average 174.8 to 179.9 crossings; the check refuses 96
+   * - ``top_bench_lanes``, the top bench at 5, 6 and 7 lanes
+     - top
+     - RTL bench on a copy with ``LANES`` set
+     -
+     -
+     -
+     -
+     -
+     - 10 of 10 runs pass at each; slowest workload lane 914 (7 lanes)

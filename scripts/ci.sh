@@ -32,6 +32,7 @@ function_checks() {
   step workload_check python3 scripts/workload_check_demo.py
   step function_lane signoff run signoff/ebe_lane.toml --only lock,design,bench,mutants,coverage -v -j 2 --out build/ci/function_ebe_lane
   step eco_bench env ECO_BUILD=build/ci/eco_tests NUM_CORES=2 eco/run_tests.sh bench
+  step top_bench_5 make bench-lanes BENCH_LANES=5
 }
 function_checks &
 function_pid=$!
@@ -71,7 +72,7 @@ wait "$grade_pid"
 passed=0
 failed=0
 echo
-for name in workload_check function_lane function_top eco_bench lane_route lane_handoff lane_early lane_eco lane_eco_repeat lane_scan lane_equivalence reset_check top_place top_early top_route top_equivalence \
+for name in workload_check function_lane function_top eco_bench top_bench_5 lane_route lane_handoff lane_early lane_eco lane_eco_repeat lane_scan lane_equivalence reset_check top_place top_early top_route top_equivalence \
             grade_designs grade_lane_route grade_lane_early grade_top_place grade_top_early grade_top_route; do
   status="build/ci/$name.status"
   if [ ! -f "$status" ]; then

@@ -100,7 +100,7 @@ What is not signed off, or open:
 
 - Nothing of release 1.2 is open against a limit: all six sign-off runs passed with the release bars, and signoff/pending is empty. Release 1.0 and 1.1 were not rebuilt from their commits in this release's run.
 - The mended top is signed off at every level that changed, but in runs spread over two clones and several commands (above), not in one `make release` and `make handoff` from one clean clone, so no release is declared for it. By the times of these runs, one `make release` and `make handoff` would take about six hours on this machine.
-- The top bench's runs at 5 lanes were made once by hand, on cases generated for 5 lanes and a copy of the bench with `LANES` set to 5; no make target runs them. A `rst_n` pulse shorter than 3 cycles is not allowed, and can leave a span port closed until the next core reset (Interface, Resets).
+- Sign-off's bench check runs the top at `LANES` = 8 only, since it allows no override of the design's parameters. `make bench-lanes` (a step of `make ci` at 5 lanes) runs every top bench run on a copy of the sources with `LANES` set and cases generated for that many lanes; at 5, 6 and 7 lanes all 10 runs passed (slowest lane of the workload 929, 928 and 914 crossings per 1000 cycles, record `top_bench_lanes`). Only the 8-lane top is laid out. A `rst_n` pulse shorter than 3 cycles is not allowed, and can leave a span port closed until the next core reset (Interface, Resets).
 - The base merger loop's winding and width paths from the re-sort's output register keep +55.6 and +37.8 ps at SS, under the 60 ps that the specification keeps for the loop. The changed lane's loop into `in_ready` keeps +7.5 ps, since the late change's select sits in it. The 1.6 GHz grade carries no late change, and its loop is reported (+97.5 ps register to register), not held to the reserve.
 - The top's global route has little room at both grades: the lane FIFOs of columns 1 and 2 are the spine's tightest M2, and small changes to the top move a track or two of overflow between them (`grade_1600`, `top_overflow`). The release layouts end with none.
 - The 1.5 GHz top's hold at FF fell from +7.5 to +3.3 ps with the `hclk` mend, on `span_ready[6]` into lane 6, whose pin now clocks 6.6 ps later (`top_hclk_tree`); flat timing reads +5.5 ps there. It passes, with less margin than before. The mended 1.5 GHz top's worst hold at FF is +7.2 ps (+7.2 ps flat), and its path was not read apart from that; the thinnest hold is now the 1.6 GHz top's, +3.2 ps at FF (+2.7 ps flat).
@@ -125,7 +125,7 @@ You need the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, Y
 
 | Command | Result |
 |---|---|
-| `make ci` | The test command (47 minutes on a clean clone of 65807aa on this machine, most of it in the 1.5 GHz layout chain; the function checks with coverage took 21): the case generator's refusal of a short-line workload (`make workload-check-demo`), benches, coverage and mutants of both levels, the changed revision's benches and coverage, the lane's flow through routing and views, the read-back of the lane's hand-off constraints, the lane ECO on that layout, the lane's scan shift and equivalence, the reset check, the top's flow through routing and its equivalence, early sign-off of both levels, and beside them the 1.6 GHz grade's lane and top flows through routing with their early sign-off. It ends with a line `N passed, N failed`. |
+| `make ci` | The test command (47 minutes on a clean clone of 65807aa on this machine, most of it in the 1.5 GHz layout chain; the function checks with coverage took 21): the case generator's refusal of a short-line workload (`make workload-check-demo`), benches, coverage and mutants of both levels, the changed revision's benches and coverage, the top bench at 5 lanes, the lane's flow through routing and views, the read-back of the lane's hand-off constraints, the lane ECO on that layout, the lane's scan shift and equivalence, the reset check, the top's flow through routing and its equivalence, early sign-off of both levels, and beside them the 1.6 GHz grade's lane and top flows through routing with their early sign-off. It ends with a line `N passed, N failed`. |
 | `make lane-place`, `lane-cts`, `lane-route`, `lane-final`, `lane-views` | The lane's flow, one stage at a time, each saved in build/ebe_lane |
 | `make top-place`, `top-cts`, `top-final`, `top-early-placed` | The top's flow on the lane's views |
 | `make reset-check`, `make lane-equivalence`, `make top-scan-shift` | The four-state reset check, the equivalence of a level's last netlist and its scan shift simulation |
@@ -134,6 +134,7 @@ You need the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, Y
 | `make ir-pieces SUPPLY_PIECES=32` | The top's drop alone with the lane's supply straps cut into 32 pieces |
 | `make formal`, `make eco-equal-thresholds` | The formal checks of the lane's surviving mutants, and the proof of the ECO lane with its solder threshold tied to `MIN_SPACE` against the base lane |
 | `make cycle-check-demo` | The lane bench on an RTL copy with one more pipeline stage, which must fail at a cycle mismatch |
+| `make bench-lanes BENCH_LANES=5` | Every top bench run on a copy of the sources with the top's `LANES` set to 5 (5 to 8) and cases generated for that many lanes, in build/top_lanes |
 | `make workload-check-demo` | The case generator's check of the sustained workload (Specification, Lane pipeline) on 64 lines of 96 crossings with two repeat passes, which meet every rule but the least average of 160 crossings and must be refused, and on the lane workload test's lines, which must pass |
 | `make lane-macro-picture` | The routed lane's picture with its SRAMs outlined |
 | `make lane-eco`, `lane-eco-views`, `top-eco-gds`, `top-eco-views`, `eco-tree` | The changed revision: the ECO on a copy of the routed lane, its views, the top streamed and timed on them, and the changed copy of the sources in build/eco_tree |
