@@ -125,7 +125,7 @@ You need the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, Y
 
 | Command | Result |
 |---|---|
-| `make ci` | The test command (47 minutes on a clean clone of 65807aa on this machine, most of it in the 1.5 GHz layout chain; the function checks with coverage took 21): the case generator's refusal of a short-line workload (`make workload-check-demo`), benches, coverage and mutants of both levels, the changed revision's benches and coverage, the top bench at 5 lanes, the lane's flow through routing and views, the read-back of the lane's hand-off constraints, the lane ECO on that layout, the lane's scan shift and equivalence, the reset check, the top's flow through routing and its equivalence, early sign-off of both levels, and beside them the 1.6 GHz grade's lane and top flows through routing with their early sign-off. It ends with a line `N passed, N failed`. |
+| `make ci` | The test command (54 minutes on a clean clone of 56fcd93 on this machine, most of it in the 1.5 GHz layout chain; the function checks with coverage took 23): the case generator's refusal of a short-line workload (`make workload-check-demo`), benches, coverage and mutants of both levels, the changed revision's benches and coverage, the top bench at 5 lanes, the lane's flow through routing and views, the read-back of the lane's hand-off constraints, the lane ECO on that layout, the lane's scan shift and equivalence, the reset check, the top's flow through routing and its equivalence, early sign-off of both levels, and beside them the 1.6 GHz grade's lane and top flows through routing with their early sign-off. It ends with a line `N passed, N failed`. |
 | `make lane-place`, `lane-cts`, `lane-route`, `lane-final`, `lane-views` | The lane's flow, one stage at a time, each saved in build/ebe_lane |
 | `make top-place`, `top-cts`, `top-final`, `top-early-placed` | The top's flow on the lane's views |
 | `make reset-check`, `make lane-equivalence`, `make top-scan-shift` | The four-state reset check, the equivalence of a level's last netlist and its scan shift simulation |
