@@ -211,7 +211,7 @@ The read-backs differ from the sign-off runs by up to 0.6 ps at the tops (base t
 Two things went wrong in these runs, and neither changed a layout:
 
 - A ``make handoff`` started in the first clone beside ``make eco-signoff`` raced it on the top's route stamp: both wrote the stamp's new copy, one failed, and make deleted the stamp, so the other began to route the top again. It was stopped 80 s later, in the route stage's hold ECO step, after it had rewritten the global and detailed route databases and before it wrote the stage's result (``5_route.odb``), which is what the later stages read; the stamp was written again from the unchanged inputs, ``make top-final`` then found nothing to do, and the top's DEF kept its hash (a6d1fbeb...). The later runs ran one make at a time in each clone.
-- The first ``make handoff`` failed (``missing or empty: build/ebe_top/abstract/ebe_top_tt.lib, build/ebe_top/abstract/ebe_top_ff.lib``): the stopped release run had been killed while it wrote the base top's views, after the slow corner's session had written the LEF, which is the views' make target, so make took the views as made. The LEF was deleted, the three corners' views were written again (26 s), and the hand-off passed. The views' recipe was changed after these runs: its sessions run at TT and FF before SS, the abstract is written under another name and takes its own at the end of the slow corner's session, and the recipe deletes the old abstract first, so a run stopped part way leaves no target. The slow corner's session of the changed script, run on the 1.5 GHz lane of these layouts, wrote the abstract and the SS view byte-for-byte as before; a stopped run was not tried.
+- The first ``make handoff`` failed (``missing or empty: build/ebe_top/abstract/ebe_top_tt.lib, build/ebe_top/abstract/ebe_top_ff.lib``): the stopped release run had been killed while it wrote the base top's views, after the slow corner's session had written the LEF, which is the views' make target, so make took the views as made. The LEF was deleted, the three corners' views were written again (26 s), and the hand-off passed. The views' recipe was changed after these runs: its sessions run at TT and FF before SS, the abstract is written under another name and takes its own at the end of the slow corner's session, and the recipe deletes the old abstract first, so a run stopped part way leaves no target. The slow corner's session of the changed script, run on the 1.5 GHz lane of these layouts, wrote the abstract and the SS view byte-for-byte as before. In the CI dry run's clone of 56fcd93, ``make lane-views`` was stopped in its TT session: it left no abstract, and the next ``make lane-views`` wrote the views again (41 s at one thread), the abstract byte-for-byte as before.
 
 CI
 --
