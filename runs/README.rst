@@ -798,3 +798,12 @@ and the proof's time.
      -
      -
      - 10 of 10 runs pass at each; slowest workload lane 914 (7 lanes)
+   * - ``reset_ports``, ``make release`` of 0894f51, stopped before the grade
+     - lane and top, both revisions
+     - PASS (all four runs), every script passed; stopped before the 1.6 GHz grade
+     - +20.8 (base top); +21.5 (changed top)
+     - 0
+     - +7.2 at FF (both tops)
+     - 0
+     - 0
+     - layouts equal to f8bd5d4's, byte for byte

@@ -219,3 +219,37 @@ CI
 ``.ci/run`` on a clean clone of f8bd5d4 with an empty HOME, after the release run: 21 passed, 0 failed, in 3,043 s. The function checks with coverage took 1,321 s (the top, 4 cores) beside 445 s and 300 s (the lane and the changed revision's benches, 2 cores), and the 1.5 GHz layout chain, 3,033 s on 5 cores, set the length. On this machine the base top's whole sign-off run took 71 minutes, against 23 to 26 in release 1.2's run.
 
 ``.ci/run`` on a clean clone of 65807aa with an empty HOME, after the sign-off runs above: 21 passed, 0 failed, in 2,806 s (08:52 to 09:39 UTC); the top's function checks with coverage took 1,240 s.
+
+``.ci/run`` on a clean clone of 56fcd93 with an empty HOME: 23 passed, 0 failed, in 3,217 s (11:14 to 12:08 UTC); the top's function checks with coverage took 1,387 s. The two new steps are the workload check's refusal of short lines (``workload_mix``) and the top bench at 5 lanes (``top_bench_lanes``).
+
+A release run of 0894f51, stopped before the grade
+--------------------------------------------------
+
+``make release NUM_CORES=14`` from a clean clone of 0894f51, with the locked limits beside it, from 12:08 UTC. The commits after f8bd5d4 change no flow input of a layout; they change the order in which the views are written, and add checks, documents and records. Every layout of the run equals, byte for byte in its DEF, the layout of the same level in the clones above (1.5 GHz lane 4f00764d..., top a6d1fbeb..., ECO lane ce89257a...), the ECO patch is the same file, and every sign-off figure equals those above.
+
+.. code-block:: text
+
+   == base
+   SIGNOFF PASS ebe_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults     (to 12:39)
+   SIGNOFF PASS ebe_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults              (12:39 to 13:34)
+   ir_split: pass            VDD 0.188 + 1.084 = 1.272%, VSS 0.191 + 0.990 = 1.181%
+   flat_timing: pass         func SS setup +21.5 ps, func FF hold +7.2 ps
+   scan_shift: PASS          top clk 72596 and hclk 131 scan flops
+   equivalence: ebe_lane PASS in 22 s, ebe_top PASS in 11 s
+   reset check: ebe_lane PASS, ebe_top PASS
+   signoff: base revision, every step passed
+   == changed
+   eco_check: pass
+   eco-patch-repeat: PASS, 4 hash seeds wrote the same patch
+   SIGNOFF PASS ebe_lane: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults       (to 14:33)
+   SIGNOFF PASS ebe_top: 30 passed; not applicable: lock, antenna, rebuilt, faults                (14:33 to 15:27)
+   ir_split: pass            VDD 0.188 + 1.085 = 1.273%, VSS 0.191 + 0.991 = 1.182%
+   flat_timing: pass         func SS setup +7.5 ps (inside lane 3, into in_ready), func FF hold +7.2 ps
+   scan_shift: PASS          top clk 72828 and hclk 131 scan flops
+   equivalence: ebe_lane PASS in 78 s, ebe_top PASS in 42 s
+   reset check: ebe_lane PASS, ebe_top PASS
+   signoff: changed revision, every step passed
+
+The sign-off figures: base lane +10.1 ps setup, +8.0 ps hold, 64.35 mW; base top +20.8 ps, +7.2 ps at FF, 526.68 mW; changed lane +7.5 ps, +8.5 ps, 64.48 mW; changed top +21.5 ps, +7.2 ps at FF, 527.63 mW; the benches 924 crossings per 1000 cycles at the lane and 908 in the top's slowest lane. Flat timing put every column within -1.1 to +0.4 ps of its lanes at FF, and the 131 ``hclk`` registers within 3.7 ps of each other at FF.
+
+The run was stopped at 16:05 UTC, as the 1.6 GHz grade's synthesis began, because the grade's flows and sign-off runs would have taken it past the time this machine had left for the session: the two revisions took 3 hours 57 minutes, and the grade's part took about 2 hours in the runs above. ``make handoff`` was not run in this clone. No release is declared from it: the grade's part and the hand-off were not run.

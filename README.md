@@ -8,7 +8,7 @@ The routed lane, 168.3 um wide: the seven SRAMs (outlined in red) along the nort
 
 ## Release status
 
-Release 1.2 is the last declared release, at commit 900bf32 (record `release_1_2`). Its top has three faults at a reset, in both revisions and at both grades: after a legal 3-cycle `rst_n` pulse a beat taken at the first edge with `rst_n` high was lost, the lanes offered spans of discarded lines after `rst_n` rose, and an `hresetn` assertion between `hclk` edges could make the bridge run the previous core access again. The commits after it mend the top's RTL and lay the top out again at both grades, and every level that the mend changed is signed off with the release bars, with every script that the release runs passing. Those runs were not one `make release`, so no new release is declared. The state below is that of commit f8bd5d4 (record `reset_ports`), and the commits after it change only documents and records.
+Release 1.2 is the last declared release, at commit 900bf32 (record `release_1_2`). Its top has three faults at a reset, in both revisions and at both grades: after a legal 3-cycle `rst_n` pulse a beat taken at the first edge with `rst_n` high was lost, the lanes offered spans of discarded lines after `rst_n` rose, and an `hresetn` assertion between `hclk` edges could make the bridge run the previous core access again. The commits after it mend the top's RTL and lay the top out again at both grades, and every level that the mend changed is signed off with the release bars, with every script that the release runs passing. Those runs were not one `make release`, so no new release is declared; a `make release` of 0894f51 passed every step of both revisions and was stopped before the 1.6 GHz grade for want of time. The layouts below are those of commit f8bd5d4 (record `reset_ports`). The commits after it change no flow input of a layout: they state the sustained workload's mix of line lengths, add the checks and make targets listed below, write the views' abstract last, and change documents and records.
 
 ### Changes since release 1.2
 
@@ -20,6 +20,9 @@ Release 1.2 is the last declared release, at commit 900bf32 (record `release_1_2
 | CI runs the coverage check at both levels and in the changed revision's bench step | Coverage was judged only outside CI since the RTL freeze | below |
 | A failed make target is deleted | A failed check's report passed as up to date when make ran again on the same inputs | `reset_ports` |
 | The Interface page, the specification and the integration notes state the access times, the reset outcomes and the rules that a verifier had to guess | Sentences that the design does not do | |
+| The sustained workload's lines average at least 160 crossings (Specification, Lane pipeline); the case generator refuses a workload with a lower mean, and `make workload-check-demo` (a step of `make ci`) shows it refusing 64 lines of 96 crossings | The definition gave only the range of 64 to 256 crossings, and lines of 64 give at most 889 crossings per 1000 cycles, so a workload that met it could miss the goal | `workload_mix` |
+| `make bench-lanes` runs every top bench run at 5 to 8 lanes on a copy of the sources, in CI at 5 | The runs at fewer lanes had been made once by hand | `top_bench_lanes` |
+| The views' abstract, their make target, is written last, under another name until complete | A views run stopped after its slow corner's session left the abstract, and make took the views as made | `reset_ports` |
 
 The lanes' RTL, layouts and views, and the lane ECO, are unchanged. The top's routed hold ECO step still runs in its route stage and changed no cell at either grade (no endpoint had less than 1.5 ps of hold slack at FF), so no ECO script or patch has fallen out of use. The top's RTL has changed since the freeze at 8071c66 only in commit d364a59, for the failing bench runs above.
 
@@ -32,6 +35,7 @@ Every sign-off run below carries the release bars and ends SIGNOFF PASS, on the 
 - `make eco-signoff SIGNOFF_FLAGS=--release` at 00b8aee: both levels of the changed revision pass (29 and 30) and every step passed.
 - The steps of `make grade-signoff SIGNOFF_FLAGS=--release`, one by one, at 775c74f: `ebe_lane_1600` and `ebe_top_1600` pass (29 and 30) and every script passed.
 - `make handoff`: base and changed revisions in the first clone, the grade in the second; every delivered SDC read back clean, within 0.6 ps of sign-off.
+- `make release NUM_CORES=14` from a clean clone of 0894f51, from 12:08 UTC: the base and changed revisions passed every step (all four sign-off runs SIGNOFF PASS with the figures below, every script passed), with every layout equal byte for byte to those above; it was stopped at 16:05 as the grade's synthesis began, and `make handoff` was not run in that clone.
 
 | Figure | Base top | Changed top | 1.6 GHz top |
 |---|---|---|---|
@@ -99,7 +103,7 @@ The RTL of both revisions and the lane ECO are those of release 1.0, and the 1.5
 What is not signed off, or open:
 
 - Nothing of release 1.2 is open against a limit: all six sign-off runs passed with the release bars, and signoff/pending is empty. Release 1.0 and 1.1 were not rebuilt from their commits in this release's run.
-- The mended top is signed off at every level that changed, but in runs spread over two clones and several commands (above), not in one `make release` and `make handoff` from one clean clone, so no release is declared for it. By the times of these runs, one `make release` and `make handoff` would take about six hours on this machine.
+- The mended top is signed off at every level that changed, but in runs spread over two clones and several commands (above), not in one `make release` and `make handoff` from one clean clone, so no release is declared for it. The `make release` of 0894f51 took 3 hours 57 minutes for the two revisions and was stopped before the grade, which takes about 2 hours more, and `make handoff` about 10 minutes: about six hours in all on this machine.
 - Sign-off's bench check runs the top at `LANES` = 8 only, since it allows no override of the design's parameters. `make bench-lanes` (a step of `make ci` at 5 lanes) runs every top bench run on a copy of the sources with `LANES` set and cases generated for that many lanes; at 5, 6 and 7 lanes all 10 runs passed (slowest lane of the workload 929, 928 and 914 crossings per 1000 cycles, record `top_bench_lanes`). Only the 8-lane top is laid out. A `rst_n` pulse shorter than 3 cycles is not allowed, and can leave a span port closed until the next core reset (Interface, Resets).
 - The base merger loop's winding and width paths from the re-sort's output register keep +55.6 and +37.8 ps at SS, under the 60 ps that the specification keeps for the loop. The changed lane's loop into `in_ready` keeps +7.5 ps, since the late change's select sits in it. The 1.6 GHz grade carries no late change, and its loop is reported (+97.5 ps register to register), not held to the reserve.
 - The top's global route has little room at both grades: the lane FIFOs of columns 1 and 2 are the spine's tightest M2, and small changes to the top move a track or two of overflow between them (`grade_1600`, `top_overflow`). The release layouts end with none.
